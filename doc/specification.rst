@@ -1,0 +1,282 @@
+Bin list merger specification
+=============================
+
+The bin list merger (level ``blm``, top module ``blm``) reads the eight per-level primitive
+lists of one screen tile from the shader core's L2, merges them into one stream in ascending
+primitive sequence number, fetches the three vertex positions of each primitive through a
+vertex-block cache, and hands the assembled primitive to triangle setup. There is one
+instance in each of the twelve shader cores. The block is implemented flat on ASAP7 at
+850 MHz and closed at the SS corner (0.63 V, 100 C).
+
+What is seen at the ports and registers, with every data format, is given in the Interface
+chapter, which is the reference for verification. This chapter gives the units, memories,
+clocks and floorplan that implement it.
+
+Clocks and domains
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk_core``
+     - 1.176 ns
+     - every unit except the ring node
+   * - ``clk_ring``
+     - 10 ns, asynchronous
+     - ring node, configuration staging and holding, ring copy of the status
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the 100 MHz shift
+clock, and ``scan_en`` and ``test_mode`` are 1. Uncertainty is 35 ps for setup and 8 ps for
+hold in both modes.
+
+Each domain has a reset synchronizer, kept out of the scan chains, whose output drives a
+synchronous reset into the domain's control registers. The core synchronizer asserts
+asynchronously and releases after two ``clk_core`` edges. The ring synchronizer asserts and
+releases after two ``clk_ring`` edges. The ring slot register selects between the incoming
+slot and a response under this reset, and an asynchronous assertion could reach its 48 bits
+at different times. In ``test_mode`` each synchronizer output is replaced by its port. Each
+domain also synchronizes the other's reset (asynchronous assertion, two-stage release), so
+that its side of each crossing can hold its state while the other side is in reset.
+Datapath registers have no reset and are qualified by valid bits.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Unit
+     - Clock group
+     - Function
+   * - Job intake (``blm_job_intake``)
+     - free
+     - two-entry port skid buffer, admission, eight-entry tile FIFO, count of admitted tiles
+   * - Fetch (``blm_fetch``)
+     - fetch
+     - AR arbiter over eight list requesters and the fill requester, AR register, R input
+       register, beat routing by ``rid``, ``axi_rready``
+   * - Stream decoder (``blm_stream_decoder``, x8)
+     - level L
+     - issues one list burst per block within reserved stream-buffer space, lands R beats in
+       a four-beat landing buffer, unpacks two entries a beat, follows LINKs, writes one
+       entry a cycle into its stream buffer
+   * - Stream buffer (``blm_stream_buffer``, x8)
+     - level L
+     - 128x64 two-port SRAM, pointers, three-entry head prefetch, delta decode into the
+       absolute sequence number
+   * - Merge tree (``blm_merge_tree``, ``blm_merge_node``)
+     - merge
+     - seven compare-select nodes in three levels, each with a two-entry output buffer
+   * - Vertex-cache tags (``blm_vcache_tags``)
+     - vertex
+     - ``VCACHE_TAGS`` fully associative tags in flops, pin counts, victim choice, fill
+       requests, sequence check
+   * - Lookahead queue (``blm_lookahead_queue``)
+     - vertex
+     - 16 entries between tag lookup and bank read
+   * - Bank crossbar (``blm_bank_crossbar``)
+     - vertex
+     - eight 256x128 banks, three reads a cycle, conflict split, fill writes, output credits
+   * - Primitive assembly (``blm_primitive_assembly``)
+     - vertex
+     - bus register, five-entry output FIFO with a registered head at the east edge,
+       tile position, end-of-tile transfers
+   * - Ring node (``blm_ring_node``)
+     - ring
+     - slot register, register decode, staging and holding registers, ring side of both
+       crossings, ring copy of the status
+   * - Core control (``blm_core_control``)
+     - free
+     - core side of both crossings, core copy of the configuration, counters
+   * - Clock control (``blm_clock_control``)
+     - free
+     - gate-open condition and its 16-cycle hold
+
+Job intake
+~~~~~~~~~~
+
+A job enters a two-entry skid buffer, so ``job_ready`` comes from a register. The head of the
+buffer is admitted when the core holds a configuration, no copy is pending, every clock gate
+is open, all eight decoders are idle, and the tile FIFO has a free entry. Admission starts
+the eight decoders with their list starts and pushes the tile position into the tile FIFO.
+The FIFO entry is popped when the tile's end-of-tile transfer leaves the port. The number of
+admitted tiles, which equals the FIFO's occupancy, keeps the clock gates open and holds off
+a configuration copy. Because a decoder is idle only once its list has ended, the lists of
+one tile are all in the stream buffers before the next tile starts, and the tile FIFO bounds
+the number of tiles in the block to eight.
+
+Fetch
+~~~~~
+
+List requests use ``arid`` = level and fills ``arid`` = 8. Fills win arbitration, and levels
+are served round robin. The AR register holds one request; a requester is granted when the
+register is free or is emptied in the same cycle. Beats are registered at the port with
+``rid``, ``rresp`` and ``rlast``, and routed in the next cycle to their level's decoder or
+to the fill writer. Fill beats carry the slot and beat index of the fill, taken from a
+two-entry FIFO of outstanding fills. ``axi_rready`` is registered, and falls when any level's
+landing buffer could not take two more beats. Fill beats are always accepted.
+
+Stream decoders
+~~~~~~~~~~~~~~~
+
+A decoder reads one list at a time. At the start it writes END at once for an empty list;
+otherwise it requests the first block. It requests a block only when 32 entries of its
+stream buffer are reserved for it, and only after the previous block's LINK has been read.
+Landed beats are unpacked, entry 0 first, and written one entry a cycle. LINK gives the
+next block's address, END is written and ends the list, and both discard the rest of the
+block. A list error writes END with ``list_error`` set and pulses the level's error event.
+The decoder is idle once it has written its END and the last beat of its burst has arrived.
+Unused reserved entries are returned at the end of each burst, and each entry read out of
+the SRAM returns one more.
+
+Stream buffers
+~~~~~~~~~~~~~~
+
+Each level has a 128x64 two-port register file written by its decoder and read by its
+control. The control reads ahead into a three-entry head buffer, which covers the SRAM read
+and the delta decode, so the leaf node can pop one head a cycle. The delta decode adds
+``seq_delta`` to the list's running number, which returns to 0 after each END. A word is
+never read in the cycle in which it is written.
+
+Merge tree
+~~~~~~~~~~
+
+Four leaf nodes take the eight heads (level 2i on the left of leaf i), two middle nodes and
+the root follow. Each node has a two-entry output buffer and accepts an entry while it holds
+fewer than two, so no ready signal passes through a node in one cycle. In one cycle a node
+compares the sequence numbers of its children's heads, moves the smaller into its buffer
+and pops that child; on a tie it takes the left child. It moves an entry only when both
+children show a head, or one shows END, which sorts above every number. When both show END,
+the node passes one END, with the OR of their ``list_error`` bits, and pops both. The root's
+END closes the tile. The next tile's entries already wait behind END in the stream buffers,
+so the tree does not drain between tiles.
+
+From the stream-buffer read to the root's output buffer an entry takes five cycles without
+contention: the SRAM read, the delta decode into the head buffer, and one cycle in each of
+the three node levels. The limit is seven.
+
+Vertex cache
+~~~~~~~~~~~~
+
+Each tag entry names one 1 KB slot of the banks and holds a handle, a state (empty, filling,
+ready), an error bit and a pin count. The lookup takes one tree output a cycle and updates
+the tags in the same cycle, so the next lookup sees the change.
+
+* A hit is a valid entry with the same handle, filling or ready, without its error bit. It
+  increments the pin count.
+* A miss takes the next entry in round-robin order that is unpinned and not filling,
+  requests its fill and sets its pin count to 1. With no such entry, or a full fill request
+  register, the lookup waits.
+* The pin count falls when the bank reads of all three vertices of a primitive have been
+  issued.
+* A fill that ends with an error response makes its entry ready with the error bit set.
+  Pinned primitives read the slot and carry ``fill_error``; no lookup matches it, and it
+  becomes empty when its pin count reaches 0.
+* A flush, issued by every configuration copy, empties every entry. No entry is pinned
+  then, because a copy is taken only with no tile admitted.
+
+The lookup stage also checks the order of sequence numbers within the tile and sets
+``seq_error``. END entries pass through the lookup without touching the tags.
+
+A primitive leaves the lookahead queue for the banks only once its slot is ready.
+
+Banks and crossbar
+~~~~~~~~~~~~~~~~~~
+
+Vertex v of slot s is in bank ``v mod 8`` at address ``8s + v / 8``. Two reads of one vertex
+are one read. Reads of one bank at different addresses are issued in successive cycles, and
+each lost cycle is a conflict event. A fill beat writes its bank in the cycle after it
+arrives at the fill register, and a read of that bank in that cycle waits one cycle. The
+fill write data comes from one register per bit ahead of the eightfold fan-out.
+
+A single-port bank cannot hold its read data, so no stage after the bank read stalls. A
+primitive's first read is issued only against a credit for a free entry of the output FIFO.
+Five credits cover the issue, the bank read, the crossbar register, the bus register and the
+credit return. END takes a credit and no read.
+
+Primitive assembly
+~~~~~~~~~~~~~~~~~~
+
+The bus register, near the east edge, adds the tile position from the head of the tile FIFO
+and writes the output FIFO. The FIFO's head is a register that drives ``tri_valid`` and
+``tri_data``. Each pop returns a credit. The end-of-tile transfer pops the tile FIFO when it
+leaves the port.
+
+Ring node and crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot register has no reset and always forwards. It takes the response when the node
+answers, and the incoming slot otherwise. While the internal ring reset is asserted the
+node decodes nothing.
+
+The configuration crossing is a four-phase request and acknowledge. A commit loads the
+holding register, which has no reset and changes only at a commit, and raises the request.
+The core synchronizes the request, waits until no tile is admitted, no burst is outstanding
+and every gate is open, then loads its copy from the holding register, pulses the cache
+flush and raises the acknowledge. The request falls when the ring domain sees the
+acknowledge, and the acknowledge falls when the core sees the request low. A commit is
+refused while the request or the acknowledge is still high as seen by the ring domain.
+
+The status crossing runs the other way, continually: the core loads a holding register with
+the counters and status bits and raises its request, the ring domain copies the holding
+register when it sees the request and acknowledges.
+
+Each side holds its state while the other domain is in reset. After a core reset, the ring
+side drops its request, waits for the reset to end, and repeats the last answered commit if
+there was one. After a ring reset, the core side drops its acknowledge and its status
+request and starts again.
+
+Clock gating
+------------
+
+Integrated clock gates (``ICGx2_ASAP7_75t_L`` in ``blm_clock_gate``) near the clock root cut
+off eleven groups: fetch, each level's decoder and stream buffer, the merge tree, and the
+vertex cache with the crossbar and assembly. Job intake, core control and clock control stay
+on the free clock.
+
+Every gate is open while a tile is admitted, a job waits in the skid buffer, a burst is
+outstanding, or a configuration copy is pending, and closes 16 cycles after all four end.
+A gate's enable is computed one cycle ahead and driven by a register inside the gate wrapper,
+placed beside the gate. The enable registers reset to open, so every gated register sees
+clock edges during a synchronous reset. The test enable of each gate is ``scan_en``.
+
+Admission and the configuration copy both wait until every enable register is 1, so the
+decoders' start, the cache flush and every later event reach clocked registers.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+     - Wrapper
+   * - Stream buffer
+     - ``fakeregfile_128x64``
+     - 8
+     - 128 x 64, one write and one read port
+     - ``blm_sram_list``
+   * - Vertex bank
+     - ``fakeram_256x128``
+     - 8
+     - 256 x 128, one port
+     - ``blm_sram_bank``
+
+The kit gives typical-only timing for both (clock to output 218 ps, setup 50 ps), so
+sign-off derates them by 10%, and every figure that rests on them is an estimate. The kit's
+models do not fit the ports, so the project has its own in ``models/``. Static IR drop is
+computed with 1.5 mW per stream buffer and 3 mW per bank.
+
+Scan
+----
+
+Every register except the reset and crossing synchronizers is a mux-D scan flop. There are
+32 chains (``scan_in[31:0]``, ``scan_out[31:0]``), stitched by location after the first global
+placement, each of at most about 600 flops. No chain mixes ``clk_core`` and ``clk_ring``.
