@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete
+cases through it. A second review of the plan added cases S1 to S6. Each row gives the case
+that failed, its severity, the fix that the specification now carries (or the reason for
+none), and the test or run that covers it. The last column says what that test has shown so
+far; "open" means the covering test has not yet been run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 15 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R1
+     - The gates close 16 cycles after the last accepted job. With 20 cycles of L2 latency the
+       merge and cache groups close before the first entry arrives, and a list longer than
+       128 entries never drains.
+     - high
+     - Every gate stays open while a tile is admitted or a burst is outstanding, and closes
+       16 cycles after both end.
+     - bench run ``long_latency``
+     - open
+   * - R2
+     - ``tri_ready`` falls while bank reads are in flight. A single-port bank cannot hold its
+       read data, and the pin count has already fallen, so the primitive is lost.
+     - high
+     - Bank reads are issued only against a credit for a free entry of a five-entry output
+       FIFO at the east edge; nothing after the bank read stalls.
+     - bench run ``backpressure``
+     - open
+   * - R3
+     - A long level-0 tile followed by many empty tiles lets about 100 tiles into the stream
+       buffers, and their entries carry no tile position.
+     - medium
+     - An eight-entry tile FIFO from intake to assembly; a tile is admitted only with a free
+       entry.
+     - bench run ``tile_fifo``
+     - open
+   * - R4
+     - A new ``VERTEX_BASE``, or new vertex data at the same address in the next frame, hits
+       stale tags.
+     - medium
+     - Every configuration copy empties the tags; ``FLUSH`` forces a copy between frames.
+     - bench run ``config``
+     - open
+   * - R5
+     - Each END costs one cycle in every node and one output transfer, so a peak window that
+       spans short tiles reads below 1,000.
+     - medium
+     - Kept as the cost of the tile delimiter and stated in the interface; the peak is
+       measured inside one tile.
+     - bench runs ``workload`` and ``short_tiles``
+     - open
+   * - R6
+     - The ring node is in synchronous reset when the first slot after ``rst_ring_n`` rises
+       arrives, and the ring has no ready, so the slot is lost; slots for other nodes are
+       lost during the reset.
+     - high
+     - The slot register has no reset and always forwards; in reset the node answers
+       nothing and passes every slot on.
+     - bench run ``ring_reset``
+     - open
+   * - R7
+     - A gated group that is closed when ``rst_core_n`` falls gets no edge, so its synchronous
+       reset never acts.
+     - medium
+     - The gate enable registers reset to open.
+     - four-state run ``xcheck``; bench run ``resets``
+     - open
+   * - R8
+     - The core copies a half-written configuration, or never idles between back-to-back
+       jobs, so a new frame runs with the old configuration.
+     - medium
+     - Staging registers, a commit that loads a holding register, admission stopped while a
+       copy is pending, and a fresh copy after a core reset.
+     - bench runs ``config`` and ``core_reset``
+     - open
+   * - R9
+     - A fill returns SLVERR; an empty slot hangs the queue, and a ready slot passes bad data
+       without a flag.
+     - medium
+     - An error bit per tag: pinned primitives carry ``fill_error``, no lookup matches the
+       entry, and it empties at pin count 0.
+     - bench run ``errors``
+     - open
+   * - R10
+     - At about 1.6 W/mm\ :sup:`2` a single feed point per bump at 50 um pitch gives 2.9 to
+       3.2% static drop against the 3% limit.
+     - high
+     - Bumps at 50 um pitch or less per rail, each feeding the M9 straps under a pad of
+       16 um or more; stated in the integration notes.
+     - sign-off ``ir`` on the routed block
+     - open
+   * - R11
+     - The two-row bank field needs a core at least 170 um tall, which holds only while the
+       standard cells exceed about 5,300 um\ :sup:`2`.
+     - medium
+     - Utilization counted after the scan swap; both arrangements scripted, chosen by the
+       measured area.
+     - floorplan check in CI
+     - open
+   * - R12
+     - About 1,700 macro inputs need some 50 ps of hold each, which at three or more buffers a
+       pin exceeds the cell and hold-area budgets.
+     - medium
+     - Shared bank write-data registers ahead of the fan-out, HB cells in the hold-fix list,
+       macro clocks taken from the register tree (see S6).
+     - hold-buffer area script after CTS and routing
+     - open
+   * - R13
+     - The tag count moves only about 1,500 cells over 16 to 32, so it cannot bring the block
+       to 50,000 cells.
+     - medium
+     - Synthesize at 16 and 32 tags and record both; correct the planned size from the first
+       count after CTS; pad nothing.
+     - first synthesis record
+     - open
+   * - S1
+     - A job in the port skid buffer is counted as a tile in flight, and the copy waits for
+       that count to reach 0 while the job waits for the copy: after a core reset, or a
+       commit with a job waiting, the block hangs.
+     - high
+     - The copy waits only for tiles admitted to the decoders; a waiting job keeps the gates
+       open but does not hold off the copy.
+     - bench runs ``config`` and ``core_reset``
+     - open
+   * - S2
+     - A copy taken after the vertex-cache gate has closed pulses the flush into an unclocked
+       group, so old tags hit in the next frame.
+     - high
+     - A pending copy keeps every gate open, and the copy is taken only with every enable
+       register at 1.
+     - bench run ``config``
+     - open
+   * - S3
+     - The empty-list code 0x3FFF is also the level-0 start of tile (127,127) on a full
+       2048 x 2048 screen, whose primitives would be dropped without an error.
+     - medium
+     - Job bit 126 marks level 0 empty; 0x3FFF is an ordinary level-0 block index. Levels 1
+       to 7 keep the code.
+     - bench run ``tile_fifo``
+     - open
+   * - S4
+     - A second commit during a copy sets a resend flag; the resend later loads staging
+       registers that already hold part of a third configuration, and a job sent after the
+       second commit's answer can run with the first.
+     - medium
+     - No resend flag: a commit while a copy is pending is not answered and has no effect,
+       so the master retries it; admission stops within 3 core cycles of the answer.
+     - bench run ``config``
+     - open
+   * - S5
+     - An asynchronously asserted ring reset can switch the slot register's select while its
+       48 bits are captured, and a read can leave with a mixed response.
+     - medium
+     - The ring domain's reset asserts and releases synchronously to ``clk_ring``; one signal
+       drives the resets, the decode and the slot select.
+     - RTL structure (``blm_reset_sync_ring``); bench run ``ring_reset``
+     - open
+   * - S6
+     - Added insertion delay at the macro clock pins makes the macros sample later, which
+       widens the hold requirement at their inputs instead of covering it.
+     - medium
+     - No added insertion. The macro clock pins are taken from the register tree nearer the
+       root, so the macros are clocked slightly earlier than the registers that drive them,
+       within their input setup slack; the hold-buffer budget is recomputed from the tree.
+     - clock tree script; hold-buffer area script
+     - open
