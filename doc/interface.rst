@@ -227,7 +227,7 @@ Entries after a LINK or an END in the same block are ignored. The list ends with
 * a beat that holds an entry still to be read arrives with ``rresp`` other than OKAY; the
   entries of that beat and all later ones are dropped,
 * an entry has ``kind`` = 3, which is dropped, or
-* the last entry of a block is a primitive.
+* the last entry of a block is a primitive, which is dropped.
 
 The sequence number of a primitive is the previous primitive's number in the same list plus
 its ``seq_delta``, modulo 2\ :sup:`24`. The first primitive of each list in each tile starts

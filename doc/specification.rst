@@ -128,7 +128,9 @@ otherwise it requests the first block. It requests a block only when 32 entries 
 stream buffer are reserved for it, and only after the previous block's LINK has been read.
 Landed beats are unpacked, entry 0 first, and written one entry a cycle. LINK gives the
 next block's address, END is written and ends the list, and both discard the rest of the
-block. A list error writes END with ``list_error`` set and pulses the level's error event.
+block. A list error writes END with ``list_error`` set and pulses the level's error event. In the
+stream buffer an END is stored with kind END and every other bit 0, except ``flags[0]``,
+which holds ``list_error``.
 The decoder is idle once it has written its END and the last beat of its burst has arrived.
 Unused reserved entries are returned at the end of each burst, and each entry read out of
 the SRAM returns one more.

@@ -1,7 +1,9 @@
 module blm_stream_decoder
   import blm_pkg::*;
 #(
+  /* verilator lint_off UNUSEDPARAM */
   parameter int LEVEL = 0
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic clk,
   input  logic rst,
@@ -23,4 +25,235 @@ module blm_stream_decoder
   input  logic entry_popped,
   output logic list_error
 );
+
+  localparam int LANDING_BEATS = 4;
+  localparam int BEATS_IN_FLIGHT = 2;
+  localparam int BLOCK_ENTRIES = 32;
+  localparam int SPACE_BITS = SB_ADDR_BITS + 1;
+
+  typedef enum logic [1:0] {
+    LIST_IDLE,
+    LIST_REQUEST,
+    LIST_BLOCK,
+    LIST_EMPTY
+  } list_state_t;
+
+  list_state_t state;
+  logic outstanding;
+  logic [SPACE_BITS-1:0] space;
+  logic [5:0] reserve_left;
+  logic [31:0] next_block;
+
+  // landing buffer
+  logic [BEAT_BITS-1:0] landing_data [LANDING_BEATS];
+  logic [LANDING_BEATS-1:0] landing_error;
+  logic [LANDING_BEATS-1:0] landing_last;
+  logic [1:0] landing_write;
+  logic [1:0] landing_read;
+  logic [2:0] landing_count;
+  logic half;
+  logic landing_accept;
+
+  assign landing_accept = beat_valid && state == LIST_BLOCK;
+  assign landing_room = 3'(landing_count + 3'(beat_valid)) <= 3'(LANDING_BEATS - BEATS_IN_FLIGHT);
+
+  always_ff @(posedge clk) begin
+    if (landing_accept) begin
+      landing_data[landing_write] <= beat_data;
+      landing_error[landing_write] <= beat_error;
+      landing_last[landing_write] <= beat_last;
+    end
+  end
+
+  // entry at the head of the landing buffer
+  logic [BEAT_BITS-1:0] head_beat;
+  list_entry_t entry;
+  logic entry_present;
+  logic entry_error;
+  logic entry_final;
+
+  assign head_beat = landing_data[landing_read];
+  assign entry = half ? head_beat[2*ENTRY_BITS-1:ENTRY_BITS] : head_beat[ENTRY_BITS-1:0];
+  assign entry_present = state == LIST_BLOCK && landing_count != 3'd0;
+  assign entry_error = landing_error[landing_read];
+  assign entry_final = landing_last[landing_read] && half;
+
+  // unpack
+  logic emit_block;
+  logic emit_block_end;
+  logic emit_end;
+  logic emit_error;
+  logic block_end;
+  logic follow_link;
+  list_state_t block_next_state;
+
+  always_comb begin
+    emit_block = 1'b0;
+    emit_block_end = 1'b0;
+    emit_error = 1'b0;
+    block_end = 1'b0;
+    follow_link = 1'b0;
+    block_next_state = LIST_BLOCK;
+
+    if (entry_present) begin
+      if (entry_error || entry.kind == KIND_RESERVED ||
+          (entry.kind == KIND_PRIMITIVE && entry_final)) begin
+        emit_block = 1'b1;
+        emit_block_end = 1'b1;
+        emit_error = 1'b1;
+        block_end = 1'b1;
+        block_next_state = LIST_IDLE;
+      end else if (entry.kind == KIND_PRIMITIVE) begin
+        emit_block = 1'b1;
+      end else if (entry.kind == KIND_LINK) begin
+        follow_link = 1'b1;
+        block_end = 1'b1;
+        block_next_state = LIST_REQUEST;
+      end else begin
+        emit_block = 1'b1;
+        emit_block_end = 1'b1;
+        block_end = 1'b1;
+        block_next_state = LIST_IDLE;
+      end
+    end
+  end
+
+  // END is written without payload, with flags[0] marking a list error
+  logic write_end;
+  list_entry_t end_entry;
+
+  assign emit_end = state == LIST_EMPTY && space != '0;
+  assign write_end = emit_end || emit_block_end;
+
+  always_comb begin
+    end_entry = '0;
+    end_entry.kind = KIND_END;
+    end_entry.flags[0] = emit_error;
+  end
+
+  // request
+  logic request_raise;
+
+  assign request_raise = state == LIST_REQUEST && !req_valid && !outstanding &&
+                         space >= SPACE_BITS'(BLOCK_ENTRIES);
+  assign req_block = next_block;
+
+  // space not yet reserved in the stream buffer
+  logic [SPACE_BITS-1:0] space_return;
+
+  always_comb begin
+    space_return = '0;
+    if (request_raise) begin
+      space_return = -SPACE_BITS'(BLOCK_ENTRIES);
+    end else if (block_end) begin
+      space_return = SPACE_BITS'(reserve_left) - SPACE_BITS'(emit_block);
+    end else if (emit_end) begin
+      space_return = -SPACE_BITS'(1);
+    end
+  end
+
+  // control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= LIST_IDLE;
+      outstanding <= 1'b0;
+      req_valid <= 1'b0;
+      space <= SPACE_BITS'(SB_DEPTH);
+      reserve_left <= '0;
+      landing_write <= '0;
+      landing_read <= '0;
+      landing_count <= '0;
+      half <= 1'b0;
+      write_valid <= 1'b0;
+      list_error <= 1'b0;
+    end else begin
+      space <= space + space_return + SPACE_BITS'(entry_popped);
+      write_valid <= emit_block || emit_end;
+      list_error <= emit_error;
+
+      if (beat_valid && beat_last) begin
+        outstanding <= 1'b0;
+      end
+
+      if (request_raise) begin
+        req_valid <= 1'b1;
+      end
+
+      if (block_end) begin
+        landing_write <= '0;
+        landing_read <= '0;
+        landing_count <= '0;
+        half <= 1'b0;
+      end else begin
+        if (landing_accept) begin
+          landing_write <= landing_write + 2'd1;
+        end
+        if (entry_present) begin
+          half <= !half;
+          if (half) begin
+            landing_read <= landing_read + 2'd1;
+          end
+        end
+        landing_count <= landing_count + 3'(landing_accept) - 3'(entry_present && half);
+      end
+
+      if (emit_block) begin
+        reserve_left <= reserve_left - 6'd1;
+      end
+
+      case (state)
+        LIST_IDLE: begin
+          if (start) begin
+                  state <= start_empty ? LIST_EMPTY : LIST_REQUEST;
+          end
+        end
+        LIST_REQUEST: begin
+          if (req_valid && req_grant) begin
+            req_valid <= 1'b0;
+            outstanding <= 1'b1;
+            reserve_left <= 6'(BLOCK_ENTRIES);
+            state <= LIST_BLOCK;
+          end
+        end
+        LIST_BLOCK: begin
+          state <= block_next_state;
+        end
+        LIST_EMPTY: begin
+          if (emit_end) begin
+            state <= LIST_IDLE;
+          end
+        end
+        default: state <= LIST_IDLE;
+      endcase
+    end
+  end
+
+  assign idle = state == LIST_IDLE && !outstanding && !start;
+
+  // datapath
+  always_ff @(posedge clk) begin
+    if (state == LIST_IDLE && start) begin
+      next_block <= level_base + 32'(start_block);
+    end else if (follow_link) begin
+      next_block <= entry[31:0];
+    end
+
+    if (emit_block || emit_end) begin
+      write_entry <= write_end ? end_entry : entry;
+    end
+  end
+
+`ifndef SYNTHESIS
+  landing_overflow: assert property (@(posedge clk) disable iff (rst)
+    !(landing_accept && landing_count == 3'(LANDING_BEATS) && !(entry_present && half)));
+  space_overflow: assert property (@(posedge clk) disable iff (rst)
+    space <= SPACE_BITS'(SB_DEPTH));
+  start_when_idle: assert property (@(posedge clk) disable iff (rst)
+    start |-> state == LIST_IDLE && !outstanding);
+  beat_expected: assert property (@(posedge clk) disable iff (rst)
+    beat_valid |-> outstanding);
+  reserve_kept: assert property (@(posedge clk) disable iff (rst)
+    emit_block |-> reserve_left != '0);
+`endif
+
 endmodule
