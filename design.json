@@ -14,6 +14,8 @@
     "rtl/blm_stream_buffer.sv",
     "rtl/blm_merge_node.sv",
     "rtl/blm_merge_tree.sv",
+    "rtl/blm_round_robin.sv",
+    "rtl/blm_onehot_encode.sv",
     "rtl/blm_vcache_tags.sv",
     "rtl/blm_lookahead_queue.sv",
     "rtl/blm_bank_crossbar.sv",
@@ -25,24 +27,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "blm_tb",
-    "files": ["tb/blm_tb.sv"],
+    "files": [
+      "tb/blm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/blm_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/blm_func.sdc"]},
-  "goal": {"figure": "bench_peak_prims_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/blm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_peak_prims_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -15,4 +15,134 @@ module blm_primitive_assembly
   output logic primitive_event,
   output logic tile_event
 );
+
+  localparam int STORE_DEPTH = OUTPUT_FIFO_DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(STORE_DEPTH);
+  localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
+
+  // bus register
+  logic bus_valid;
+  primitive_t bus;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      bus <= in_primitive;
+    end
+  end
+
+  // output FIFO: four stored entries behind the head register
+  primitive_t [STORE_DEPTH-1:0] store;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0] stored;
+  logic head_valid;
+  primitive_t head;
+  logic pop;
+  logic head_free;
+  logic from_store;
+  logic from_bus;
+  logic to_store;
+
+  assign pop = tri_valid && tri_ready;
+  assign head_free = !head_valid || pop;
+  assign from_store = head_free && stored != '0;
+  assign from_bus = head_free && stored == '0 && bus_valid;
+  assign to_store = bus_valid && !from_bus;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+    end else begin
+      if (to_store) begin
+        write_pointer <= write_pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : write_pointer + 1'b1;
+      end
+      if (from_store) begin
+        read_pointer <= read_pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      end
+      stored <= stored + COUNT_BITS'(to_store) - COUNT_BITS'(from_store);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_store) begin
+      store[write_pointer] <= bus;
+    end
+  end
+
+  // head register; tile fields are taken from the tile FIFO when the entry reaches the
+  // head, because only there have all earlier end-of-tile transfers left the port
+  logic ending;
+  logic load;
+  logic tile_stale;
+
+  assign ending = pop && head.end_of_tile;
+  assign load = from_store || from_bus;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      tri_valid <= 1'b0;
+    end else begin
+      if (head_free) begin
+        head_valid <= load;
+      end
+      if (load) begin
+        tri_valid <= tile_valid && !ending;
+      end else if (head_free) begin
+        tri_valid <= 1'b0;
+      end else if (!tri_valid) begin
+        tri_valid <= tile_valid;
+      end
+    end
+  end
+
+  // an entry loaded while an end-of-tile transfer leaves saw the old tile position, so it
+  // is held back for one cycle and takes the next tile's position then
+  assign tile_stale = head_valid && !tri_valid;
+
+  always_ff @(posedge clk) begin
+    if (from_store) begin
+      head <= store[read_pointer];
+    end else if (from_bus) begin
+      head <= bus;
+    end
+    if (load || tile_stale) begin
+      head.tile_x <= tile_position[TILE_BITS-1:0];
+      head.tile_y <= tile_position[2*TILE_BITS-1:TILE_BITS];
+    end
+  end
+
+  assign tri_data = head;
+  assign tile_pop = ending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_return <= 1'b0;
+      primitive_event <= 1'b0;
+      tile_event <= 1'b0;
+    end else begin
+      credit_return <= pop;
+      primitive_event <= pop && !head.end_of_tile;
+      tile_event <= ending;
+    end
+  end
+
+  // checks
+  no_overflow: assert property (@(posedge clk) disable iff (rst)
+    !(to_store && stored == COUNT_BITS'(STORE_DEPTH) && !from_store));
+  tile_present: assert property (@(posedge clk) disable iff (rst)
+    bus_valid |-> tile_valid);
+  valid_held: assert property (@(posedge clk) disable iff (rst)
+    tri_valid && !tri_ready |=> tri_valid && $stable(tri_data));
+
 endmodule
