@@ -1,0 +1,34 @@
+# layer RC fit and check on a routed database, given as RC_DATABASE (.odb or .def)
+RC := $(BUILD)/rc
+RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+RC_PATHS ?= 200
+RC_LIMIT ?= 5
+RC_TABLE ?= flow/rc/layer_rc.tcl
+RC_EXTRACT_ARGS ?=
+
+RC_MEASURE = RC_DATABASE=$(abspath $(RC_DATABASE)) RC_RULES=$(RC_RULES) RC_PATHS=$(RC_PATHS) \
+  RC_EXTRACT_ARGS="$(RC_EXTRACT_ARGS)" RC_OUT=$(abspath $(RC)/$(1))
+
+.PHONY: rc-fit rc-check rc-database
+
+rc-database:
+	@test -n "$(RC_DATABASE)" || { echo "rc: set RC_DATABASE to a routed database"; exit 1; }
+	@test -f "$(RC_DATABASE)" || { echo "rc: $(RC_DATABASE) not found"; exit 1; }
+
+# extraction first: it chooses the endpoints that the estimate is timed at
+rc-fit: rc-database
+	@rm -rf $(RC)/fit && mkdir -p $(RC)/fit
+	$(call RC_MEASURE,fit) RC_PARASITICS=extracted RC_TABLES="$(SET_RC_TCL)" \
+	  $(LAYOUT_TOOL) -log $(RC)/fit/extracted.log flow/rc/measure.tcl
+	$(call RC_MEASURE,fit) RC_PARASITICS=estimated RC_TABLES="$(SET_RC_TCL)" \
+	  $(LAYOUT_TOOL) -log $(RC)/fit/estimated.log flow/rc/measure.tcl
+	python3 flow/rc/fit.py --measure $(RC)/fit --database $(RC_DATABASE) --out flow/rc/layer_rc.tcl
+
+rc-check: rc-database
+	@rm -rf $(RC)/check && mkdir -p $(RC)/check
+	$(call RC_MEASURE,check) RC_PARASITICS=extracted RC_TABLES="$(SET_RC_TCL) $(abspath $(RC_TABLE))" \
+	  $(LAYOUT_TOOL) -log $(RC)/check/extracted.log flow/rc/measure.tcl
+	$(call RC_MEASURE,check) RC_PARASITICS=estimated RC_TABLES="$(SET_RC_TCL) $(abspath $(RC_TABLE))" \
+	  $(LAYOUT_TOOL) -log $(RC)/check/estimated.log flow/rc/measure.tcl
+	python3 flow/rc/check.py --measure $(RC)/check --table $(RC_TABLE) \
+	  --paths $(RC_PATHS) --limit $(RC_LIMIT) | tee $(RC)/check/check.rpt; exit $${PIPESTATUS[0]}
