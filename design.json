@@ -61,7 +61,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure",
+      "+test=config",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_min",
+      "+test=sweep +reset=core",
+      "+test=sweep +reset=ring",
+      "+test=sweep +reset=both"
     ]
   },
   "spec": "doc/specification.rst",
