@@ -1,0 +1,17 @@
+# synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# place and route
+PNR_TOOL := laypnr
+
+# simulation
+SIM_TOOL := poppy
+SIM_RUN = $(SIM_TOOL) sim
+SIM_VERILATE = $(SIM_TOOL) verilate
+
+# equivalence
+EQUIV_TOOL := eqcheck
+EQUIV_PREPARE = python3 tools/eqcheck/prepare.py
+EQUIV_RUN = $(EQUIV_TOOL) --config
