@@ -29,7 +29,7 @@ POPPY_SEED ?= 1
 
 VERILATOR_BIN := $(TB_BUILD)/verilator/Vblm_tb
 
-.PHONY: bench bench-poppy xcheck bench-build
+.PHONY: bench bench-sim xcheck bench-build
 
 $(VERILATOR_BIN): $(SIM_FILES) $(BENCH_FILES)
 	@mkdir -p $(TB_BUILD)
@@ -56,7 +56,7 @@ bench: bench-build
 	    "$$(grep -m1 'BENCH FAIL' $(TB_BUILD)/runs/$$name.log | cut -c1-110)"; \
 	done; exit $$status
 
-bench-poppy:
+bench-sim:
 	@mkdir -p $(TB_BUILD)/poppy
 	@printf '%s\n' $(SIM_FILES) $(BENCH_FILES) > $(TB_BUILD)/poppy/files.f
 	@status=0; for run in $(BENCH_RUNS); do \
