@@ -1,0 +1,71 @@
+export DESIGN_NAME = blm
+export DESIGN_NICKNAME = blm
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export BLM_ROOT ?= $(abspath $(FLOW_DIR)/..)
+export LAYOUT_DIR ?= $(BLM_ROOT)/build/layout
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export SCRIPTS_DIR ?= $(FLOW_HOME)/scripts
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export SYNTH_NETLIST_FILES ?= $(BLM_ROOT)/build/synth/blm.v
+export SDC_FILE ?= $(BLM_ROOT)/constraints/blm_func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+# flow/floorplan.py sizes the core for the start utilization counted after the scan swap, and
+# writes the outline that replaces CORE_UTILIZATION, which the stock flow takes before the swap
+START_UTILIZATION ?= 52
+export CORE_ASPECT_RATIO = 0.8
+export CORE_MARGIN = 2.16
+ifneq ($(wildcard $(LAYOUT_DIR)/outline.mk),)
+include $(LAYOUT_DIR)/outline.mk
+else
+export CORE_UTILIZATION = $(START_UTILIZATION)
+endif
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# pin constraints once the macros stand: pins keep off the banks' edges
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export TAP_DISTANCE = 25
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -corner_avoidance 4.32 -min_distance 2 -min_distance_in_tracks
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# power
+export BUMP_PITCH = 50
+export BUMP_PAD = 16
+export PDN_MESH_PITCH = 10
+export PDN_MESH_WIDTH = 1.6
+
+# scan
+export SCAN_CHAINS = 32
+export SCAN_CHAIN_LIMIT = 600
+# synchronizer stages stay out of the chains: every blm_sync instance is named u_sync_*
+export SCAN_EXCLUDE = u_reset_core.* u_reset_ring.* u_reset_core_in_ring.* u_reset_ring_in_core.* *.u_sync_*.*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export PDN_TOP_LAYERS = M8 M9

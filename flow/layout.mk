@@ -1,0 +1,54 @@
+include flow/config.mk
+
+LAYOUT := $(BUILD)/layout
+export LAYOUT_DIR := $(abspath $(LAYOUT))
+export FLOW_DIR := $(abspath flow)
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS
+LAYOUT_TOOL = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+export KIT_TCL ?= $(abspath $(BUILD)/kit/kit.tcl)
+export NETLIST ?= $(abspath $(BUILD)/synth/blm.v)
+export SDC_FILE := $(abspath $(SDC_FILE))
+export PLACE_SITE ?= asap7sc7p5t
+export MAKE_TRACKS ?= $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL ?= $(PLATFORM_DIR)/setRC.tcl
+export TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_L
+
+FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
+  flow/tapcell.tcl flow/pins.tcl flow/pdn.tcl flow/check_layout.tcl flow/check_grid.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/check_constraints.tcl \
+  flow/check_layout.tcl flow/report.tcl
+
+.PHONY: floorplan place flow-ci check-floorplan
+
+floorplan: $(LAYOUT)/floorplan.odb
+place: $(LAYOUT)/place_detailed.odb $(LAYOUT)/place_detailed.png
+flow-ci: $(LAYOUT)/place_global.odb
+check-floorplan: $(LAYOUT)/place_detailed.odb
+	python3 scripts/check_floorplan.py --def $(LAYOUT)/place_detailed.def --kit $(KIT_TCL) \
+	  --outline $(LAYOUT)/outline.json
+
+$(LAYOUT)/outline.json: $(NETLIST) flow/floorplan.py flow/config.mk
+	@mkdir -p $(LAYOUT)
+	python3 flow/floorplan.py --netlist $(NETLIST) --kit $(KIT_TCL) --utilization $(START_UTILIZATION) \
+	  --out $(LAYOUT)
+
+# the DEF and netlist of a stage are written with its database
+$(LAYOUT)/%.def $(LAYOUT)/%.v: $(LAYOUT)/%.odb ;
+
+# each stage starts from the database of the one before
+$(LAYOUT)/floorplan.odb: $(LAYOUT)/outline.json $(FLOORPLAN_SCRIPTS) flow/config.mk
+	$(LAYOUT_TOOL) -log $(LAYOUT)/floorplan.log flow/floorplan.tcl
+
+$(LAYOUT)/place_global.odb: $(LAYOUT)/floorplan.odb $(PLACE_SCRIPTS) $(SDC_FILE)
+	$(LAYOUT_TOOL) -log $(LAYOUT)/place_global.log flow/place.tcl
+	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(LAYOUT)/place_global.log; then \
+	  echo "place_global: constraints that match nothing"; rm -f $@; exit 1; fi
+
+$(LAYOUT)/place_detailed.odb: $(LAYOUT)/place_global.odb flow/place_detailed.tcl flow/check_layout.tcl \
+  flow/check_grid.tcl flow/report.tcl
+	$(LAYOUT_TOOL) -log $(LAYOUT)/place_detailed.log flow/place_detailed.tcl
+
+$(LAYOUT)/place_detailed.png: $(LAYOUT)/place_detailed.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+	  -log $(LAYOUT)/image.log flow/image.tcl
