@@ -21,4 +21,129 @@ module blm_core_control
   input  logic [COUNTERS-1:0] count_event,
   input  logic [LEVELS-1:0] list_error_event
 );
+
+  // crossings
+  logic ring_reset_seen;
+  logic config_req_seen;
+  logic status_ack_seen;
+
+  // ring_in_reset asserts asynchronously, so it is synchronized again here
+  blm_sync u_sync_ring_reset (
+    .clk      (clk),
+    .data_in  (ring_in_reset),
+    .data_out (ring_reset_seen)
+  );
+
+  blm_sync u_sync_config_req (
+    .clk      (clk),
+    .data_in  (config_req),
+    .data_out (config_req_seen)
+  );
+
+  blm_sync u_sync_status_ack (
+    .clk      (clk),
+    .data_in  (status_ack),
+    .data_out (status_ack_seen)
+  );
+
+  // configuration copy
+  logic take_copy;
+
+  assign copy_pending = config_req_seen && !config_ack && !ring_reset_seen;
+  assign take_copy = copy_pending && (tiles_admitted == 4'd0) && !bursts_outstanding && gates_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      config_ack <= 1'b0;
+      config_valid <= 1'b0;
+      flush <= 1'b0;
+    end else begin
+      flush <= take_copy;
+      if (take_copy) config_valid <= 1'b1;
+      if (ring_reset_seen) begin
+        config_ack <= 1'b0;
+      end else if (take_copy) begin
+        config_ack <= 1'b1;
+      end else if (!config_req_seen) begin
+        config_ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_copy && !rst) config_core <= config_holding;
+  end
+
+  // counters
+  logic [COUNTERS-1:0] event_seen;
+  logic [LEVELS-1:0] list_error_seen;
+  logic [3:0] list_errors;
+  logic [COUNTERS-1:0][31:0] counter;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_seen <= '0;
+      list_error_seen <= '0;
+    end else begin
+      event_seen <= count_event;
+      list_error_seen <= list_error_event;
+    end
+  end
+
+  always_comb begin
+    list_errors = '0;
+    for (int level = 0; level < LEVELS; level++) begin
+      list_errors += 4'(list_error_seen[level]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter <= '0;
+    end else begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (index == COUNT_LIST_ERRORS) begin
+          counter[index] <= counter[index] + 32'(list_errors);
+        end else begin
+          counter[index] <= counter[index] + 32'(event_seen[index]);
+        end
+      end
+    end
+  end
+
+  // status copy, four-phase and continual
+  logic [15:0] state;
+
+  always_comb begin
+    state = '0;
+    state[0] = config_valid;
+    state[5:2] = tiles_admitted;
+    state[6] = skid_busy;
+    state[7] = bursts_outstanding;
+    state[8] = gates_open;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ring_reset_seen) begin
+      status_req <= 1'b0;
+    end else if (!status_req && !status_ack_seen) begin
+      status_req <= 1'b1;
+    end else if (status_req && status_ack_seen) begin
+      status_req <= 1'b0;
+    end
+  end
+
+  // holding register changes only while the request and the acknowledge are both low
+  always_ff @(posedge clk) begin
+    if (!rst && !ring_reset_seen && !status_req && !status_ack_seen) begin
+      status_holding.counters <= counter;
+      status_holding.state <= state;
+    end
+  end
+
+`ifndef SYNTHESIS
+  a_take_idle: assert property (@(posedge clk) disable iff (rst)
+    take_copy |-> (tiles_admitted == 4'd0) && gates_open);
+`endif
+
 endmodule

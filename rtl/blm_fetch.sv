@@ -36,4 +36,175 @@ module blm_fetch
   output logic [5:0] fill_beat_index,
   output logic bursts_outstanding
 );
+
+  localparam int FILLS_OUTSTANDING = 2;
+
+  assign axi_arsize = AXI_SIZE_16B;
+  assign axi_arburst = AXI_BURST_INCR;
+  assign axi_arcache = AXI_CACHE;
+  assign axi_arprot = AXI_PROT;
+
+  // burst tracking
+  logic [LEVELS-1:0] level_busy;
+  logic [LEVELS-1:0] level_busy_next;
+  logic [1:0] fill_count;
+  logic [1:0] fill_count_next;
+  logic [FILLS_OUTSTANDING-1:0][SLOT_BITS-1:0] fill_slot;
+  logic fill_write;
+  logic fill_read;
+
+  // R register
+  logic r_valid;
+  logic [BEAT_BITS-1:0] r_data;
+  logic [1:0] r_resp;
+  logic r_last;
+  logic [3:0] r_id;
+
+  // arbitration
+  logic ar_free;
+  logic fill_eligible;
+  logic [LEVELS-1:0] list_eligible;
+  logic [LEVELS-1:0] list_above;
+  logic [LEVELS-1:0] list_pick;
+  logic [LEVEL_BITS-1:0] list_pick_level;
+  logic [LEVEL_BITS-1:0] last_level;
+  logic [31:0] list_pick_block;
+  logic [29:0] fill_block;
+
+  assign ar_free = !axi_arvalid || axi_arready;
+  assign fill_eligible = fill_req_valid && (fill_count != 2'(FILLS_OUTSTANDING));
+  assign list_eligible = list_req_valid & ~level_busy;
+
+  // round robin, starting after the last level served
+  always_comb begin
+    logic [LEVELS-1:0] above_mask;
+    logic [LEVELS-1:0] candidates;
+    above_mask = ~((LEVELS'(2) << last_level) - LEVELS'(1));
+    list_above = list_eligible & above_mask;
+    candidates = (list_above != '0) ? list_above : list_eligible;
+    list_pick = candidates & (~candidates + LEVELS'(1));
+  end
+
+  always_comb begin
+    list_pick_level = '0;
+    list_pick_block = '0;
+    for (int level = 0; level < LEVELS; level++) begin
+      if (list_pick[level]) begin
+        list_pick_level |= LEVEL_BITS'(level);
+        list_pick_block |= list_req_block[level];
+      end
+    end
+  end
+
+  assign fill_req_grant = ar_free && fill_eligible;
+  assign list_req_grant = (ar_free && !fill_eligible) ? list_pick : '0;
+  assign fill_block = vertex_base + 30'(fill_req_handle);
+
+  // AR register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_arvalid <= 1'b0;
+      last_level <= LEVEL_BITS'(LEVELS - 1);
+    end else begin
+      if (fill_req_grant || (list_req_grant != '0)) begin
+        axi_arvalid <= 1'b1;
+      end else if (axi_arready) begin
+        axi_arvalid <= 1'b0;
+      end
+      if (list_req_grant != '0) last_level <= list_pick_level;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_req_grant) begin
+      axi_araddr <= {fill_block, 10'h000};
+      axi_arlen <= FILL_BURST_LEN;
+      axi_arid <= ARID_FILL;
+    end else if (list_req_grant != '0) begin
+      axi_araddr <= {list_pick_block, 8'h00};
+      axi_arlen <= LIST_BURST_LEN;
+      axi_arid <= {1'b0, list_pick_level};
+    end
+  end
+
+  // R register at the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_valid <= 1'b0;
+      axi_rready <= 1'b0;
+    end else begin
+      r_valid <= axi_rvalid && axi_rready;
+      axi_rready <= &landing_room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_rvalid && axi_rready) begin
+      r_data <= axi_rdata;
+      r_resp <= axi_rresp;
+      r_last <= axi_rlast;
+      r_id <= axi_rid;
+    end
+  end
+
+  // beat routing
+  for (genvar level = 0; level < LEVELS; level++) begin : g_route
+    assign list_beat_valid[level] = r_valid && (r_id == 4'(level));
+  end
+
+  assign fill_beat_valid = r_valid && (r_id == ARID_FILL);
+  assign beat_data = r_data;
+  assign beat_last = r_last;
+  assign beat_error = (r_resp != 2'b00);
+  assign fill_beat_slot = fill_slot[fill_read];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_beat_index <= 6'd0;
+    end else if (fill_beat_valid) begin
+      fill_beat_index <= r_last ? 6'd0 : fill_beat_index + 6'd1;
+    end
+  end
+
+  // outstanding bursts, from grant to last beat routed
+  always_comb begin
+    level_busy_next = level_busy | list_req_grant;
+    if (r_valid && r_last && !r_id[3]) begin
+      level_busy_next[r_id[LEVEL_BITS-1:0]] = 1'b0;
+    end
+  end
+
+  assign fill_count_next = fill_count + 2'(fill_req_grant) - 2'(fill_beat_valid && r_last);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level_busy <= '0;
+      fill_count <= 2'd0;
+      fill_write <= 1'b0;
+      fill_read <= 1'b0;
+      bursts_outstanding <= 1'b0;
+    end else begin
+      level_busy <= level_busy_next;
+      fill_count <= fill_count_next;
+      if (fill_req_grant) fill_write <= !fill_write;
+      if (fill_beat_valid && r_last) fill_read <= !fill_read;
+      bursts_outstanding <= (level_busy_next != '0) || (fill_count_next != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_req_grant) fill_slot[fill_write] <= fill_req_slot;
+  end
+
+`ifndef SYNTHESIS
+  a_fill_beat_expected: assert property (@(posedge clk) disable iff (rst)
+    fill_beat_valid |-> (fill_count != 2'd0));
+  a_list_beat_expected: assert property (@(posedge clk) disable iff (rst)
+    (list_beat_valid & ~level_busy) == '0);
+  a_known_id: assert property (@(posedge clk) disable iff (rst)
+    r_valid |-> (r_id <= ARID_FILL));
+  a_one_grant: assert property (@(posedge clk) disable iff (rst)
+    $onehot0({fill_req_grant, list_req_grant}));
+`endif
+
 endmodule

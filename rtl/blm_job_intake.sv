@@ -19,4 +19,113 @@ module blm_job_intake
   output logic skid_busy,
   output logic [3:0] tiles_admitted
 );
+
+  localparam int JOB_BITS = 2 * TILE_BITS + LEVELS * START_BITS + 1;
+
+  // skid buffer
+  logic [1:0][JOB_BITS-1:0] skid_entry;
+  logic skid_write;
+  logic skid_read;
+  logic [1:0] skid_count;
+  logic skid_push;
+  logic skid_pop;
+  logic [1:0] skid_count_next;
+
+  logic [JOB_BITS-1:0] head;
+  logic [2*TILE_BITS-1:0] head_position;
+  logic [LEVELS-1:0][START_BITS-1:0] head_start;
+  logic head_level0_empty;
+
+  // tile fifo
+  logic [TILE_FIFO_DEPTH-1:0][2*TILE_BITS-1:0] tile_entry;
+  logic [2:0] tile_write;
+  logic [2:0] tile_read;
+  logic [3:0] tile_count;
+  logic tile_fifo_pop;
+
+  logic admit;
+
+  assign skid_push = job_valid && job_ready;
+  assign skid_pop = admit;
+  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_count <= 2'd0;
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
+      job_ready <= 1'b0;
+      skid_busy <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      if (skid_push) skid_write <= !skid_write;
+      if (skid_pop) skid_read <= !skid_read;
+      job_ready <= (skid_count_next != 2'd2);
+      skid_busy <= (skid_count_next != 2'd0);
+    end
+  end
+
+  // bit 127 is reserved and not stored
+  logic unused_reserved;
+  assign unused_reserved = job_data[127];
+
+  always_ff @(posedge clk) begin
+    if (skid_push) skid_entry[skid_write] <= job_data[JOB_BITS-1:0];
+  end
+
+  assign head = skid_entry[skid_read];
+  assign head_position = head[2*TILE_BITS-1:0];
+  assign head_start = head[2*TILE_BITS +: LEVELS*START_BITS];
+  assign head_level0_empty = head[JOB_BITS-1];
+
+  // admission, held off while start is up and not yet taken by the decoders
+  assign admit = (skid_count != 2'd0) && config_valid && !copy_pending && gates_open
+              && (&decoder_idle) && !tile_count[3] && !start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start <= 1'b0;
+    end else begin
+      start <= admit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      start_block <= head_start;
+      start_empty[0] <= head_level0_empty;
+      for (int level = 1; level < LEVELS; level++) begin
+        start_empty[level] <= (head_start[level] == START_EMPTY);
+      end
+    end
+  end
+
+  // tile fifo
+  assign tile_fifo_pop = tile_pop && (tile_count != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_count <= 4'd0;
+      tile_write <= 3'd0;
+      tile_read <= 3'd0;
+    end else begin
+      tile_count <= tile_count + 4'(admit) - 4'(tile_fifo_pop);
+      if (admit) tile_write <= tile_write + 3'd1;
+      if (tile_fifo_pop) tile_read <= tile_read + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit) tile_entry[tile_write] <= head_position;
+  end
+
+  assign tile_valid = (tile_count != 4'd0);
+  assign tile_position = tile_entry[tile_read];
+  assign tiles_admitted = tile_count;
+
+`ifndef SYNTHESIS
+  a_tile_count: assert property (@(posedge clk) disable iff (rst) tile_count <= 4'(TILE_FIFO_DEPTH));
+  a_pop_when_valid: assert property (@(posedge clk) disable iff (rst) tile_pop |-> tile_valid);
+`endif
+
 endmodule
