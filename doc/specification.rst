@@ -282,3 +282,42 @@ Scan
 Every register except the reset and crossing synchronizers is a mux-D scan flop. There are
 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``), stitched by location after the first global
 placement, each of at most about 600 flops. No chain mixes ``clk_core`` and ``clk_ring``.
+
+Floorplan
+---------
+
+Data flows west to east. The AXI pins lie on the west edge (M4), with the fetch unit and the
+decoders behind them. The eight stream buffers form a cluster west of centre, two columns of
+four mirrored to face one channel, which holds the decoders' write side, the heads and the
+leaf nodes. The merge tree lies east of them, then the tags and the lookahead queue. The
+banks fill the east part as two rows of four, flush with the north and south core edges. A
+bank's pins all lie on one vertical edge, so the banks stand in mirrored pairs (MY, R0) that
+face two crossbar channels of 20 um, wide enough for their rows to get taps. A strip of
+10 um along the east edge holds the output register, the port buffers and the triangle setup
+pins (M4). The tile job, ring, clock and reset pins are on the south edge and the scan pins
+on the north edge, all on M5.
+
+The core is a rectangle of 1.25:1 (width to height). Its area is the standard-cell area of
+the netlist after the scan swap plus the macros (13,483 um\ :sup:`2`), over the starting
+utilization of 52%. Two banks stacked take 168 um, so the two-row bank field needs a core
+at least 170 um tall, which holds while the standard cells take at least about
+5,300 um\ :sup:`2`. The floorplan script also holds a second arrangement for a smaller
+netlist: the banks as one row of eight along the north edge, in mirrored pairs facing four
+channels with the crossbar below them, and the stream buffers as four columns of two in the
+south-west. It chooses by the measured area.
+
+Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps on M5 that also
+meet the SRAM supply stripes on M4, and a mesh on M8 and M9 that carries the current. The
+supplies are fed on M9 at bump positions, 50 um apart for each rail, each feeding the M9
+straps under a pad of 16 um.
+
+Clock structure
+---------------
+
+The eleven clock gates sit near the root of ``clk_core``, each with its enable register
+beside it, and the tree of each gated group is built below its gate. The SRAM clock pins are
+taken from the register tree nearer the root than the registers that drive the SRAM inputs,
+so that an SRAM is clocked slightly earlier than its drivers. An SRAM input needs about
+50 ps of hold. Clocking the SRAM later than its drivers would widen that window by the same
+amount, while clocking it earlier narrows it at the cost of input setup slack, of which the
+SRAM inputs have more than 250 ps after placement. ``scan_en`` has a buffer tree of its own.

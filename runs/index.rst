@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with the func constraints; "ideal"
+means before the clock tree. Area is standard-cell area. The records beside this table give
+the paths, the diagnosis and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r01 synthesis, 32 tags
+     - 659eddd + units in progress
+     - synthesis
+     - +6 (estimate); -108.8 ideal
+     - -19,410 ideal
+     - not run
+     - not run
+     - not run
+     - 61,258
+     - 8,747.9
+   * - r01 synthesis, 16 tags
+     - same
+     - synthesis
+     - +7 (estimate); -111.7 ideal
+     - -45,427 ideal
+     - not run
+     - not run
+     - not run
+     - 58,378
+     - 8,410.9
+   * - r02 first placement
+     - same, 32 tags
+     - detailed placement
+     - +30.8 ideal
+     - 0
+     - not run
+     - 0 (global route estimate)
+     - not run
+     - 66,378 placed
+     - 9,882 after scan swap
