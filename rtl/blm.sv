@@ -170,8 +170,8 @@ module blm
   logic [LEVELS-1:0][START_BITS-1:0] start_block;
   logic [LEVELS-1:0] start_empty;
   logic [LEVELS-1:0] decoder_idle;
-  logic tile_valid;
   logic [2*TILE_BITS-1:0] tile_position;
+  logic tile_advance;
   logic tile_pop;
 
   blm_job_intake u_intake (
@@ -187,8 +187,8 @@ module blm
     .start          (start),
     .start_block    (start_block),
     .start_empty    (start_empty),
-    .tile_valid     (tile_valid),
     .tile_position  (tile_position),
+    .tile_advance   (tile_advance),
     .tile_pop       (tile_pop),
     .skid_busy      (skid_busy),
     .tiles_admitted (tiles_admitted)
@@ -397,8 +397,8 @@ module blm
     .in_valid        (assembled_valid),
     .in_primitive    (assembled),
     .credit_return   (credit_return),
-    .tile_valid      (tile_valid),
     .tile_position   (tile_position),
+    .tile_advance    (tile_advance),
     .tile_pop        (tile_pop),
     .tri_valid       (tri_valid),
     .tri_ready       (tri_ready),

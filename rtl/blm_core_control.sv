@@ -78,6 +78,11 @@ module blm_core_control
   logic [COUNTERS-1:0] event_seen;
   logic [LEVELS-1:0] list_error_seen;
   logic [3:0] list_errors;
+  logic [COUNTERS-1:0][3:0] increment;
+  logic [COUNTERS-1:0][16:0] low_sum;
+  logic [COUNTERS-1:0][15:0] counter_low;
+  logic [COUNTERS-1:0][15:0] counter_high;
+  logic [COUNTERS-1:0] carry;
   logic [COUNTERS-1:0][31:0] counter;
 
   always_ff @(posedge clk) begin
@@ -97,15 +102,27 @@ module blm_core_control
     end
   end
 
+  // each counter is kept in two halves, and the carry reaches the upper half one cycle
+  // later; the status copy waits while a carry is on its way, so it never sees the halves apart
+  always_comb begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      increment[index] = index == COUNT_LIST_ERRORS ? list_errors : 4'(event_seen[index]);
+      low_sum[index] = {1'b0, counter_low[index]} + 17'(increment[index]);
+      counter[index] = {counter_high[index], counter_low[index]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      counter <= '0;
+      counter_low <= '0;
+      counter_high <= '0;
+      carry <= '0;
     end else begin
       for (int index = 0; index < COUNTERS; index++) begin
-        if (index == COUNT_LIST_ERRORS) begin
-          counter[index] <= counter[index] + 32'(list_errors);
-        end else begin
-          counter[index] <= counter[index] + 32'(event_seen[index]);
+        counter_low[index] <= low_sum[index][15:0];
+        carry[index] <= low_sum[index][16];
+        if (carry[index]) begin
+          counter_high[index] <= counter_high[index] + 16'd1;
         end
       end
     end
@@ -126,7 +143,7 @@ module blm_core_control
   always_ff @(posedge clk) begin
     if (rst || ring_reset_seen) begin
       status_req <= 1'b0;
-    end else if (!status_req && !status_ack_seen) begin
+    end else if (!status_req && !status_ack_seen && carry == '0) begin
       status_req <= 1'b1;
     end else if (status_req && status_ack_seen) begin
       status_req <= 1'b0;
@@ -135,7 +152,7 @@ module blm_core_control
 
   // holding register changes only while the request and the acknowledge are both low
   always_ff @(posedge clk) begin
-    if (!rst && !ring_reset_seen && !status_req && !status_ack_seen) begin
+    if (!rst && !ring_reset_seen && !status_req && !status_ack_seen && carry == '0) begin
       status_holding.counters <= counter;
       status_holding.state <= state;
     end

@@ -38,6 +38,8 @@ module blm_fetch
 );
 
   localparam int FILLS_OUTSTANDING = 2;
+  localparam int FILL_MID_LSB = 8;
+  localparam int FILL_UPPER_LSB = 23;
 
   assign axi_arsize = AXI_SIZE_16B;
   assign axi_arburst = AXI_BURST_INCR;
@@ -60,19 +62,29 @@ module blm_fetch
   logic r_last;
   logic [3:0] r_id;
 
-  // arbitration
+  // AR register and the skid register behind it
+  logic skid_valid;
+  logic [ADDR_BITS-1:0] skid_addr;
+  logic [7:0] skid_len;
+  logic [3:0] skid_id;
   logic ar_free;
+  logic ar_take;
+  logic [ADDR_BITS-1:0] grant_addr;
+  logic [7:0] grant_len;
+  logic [3:0] grant_id;
+
+  // arbitration
   logic fill_eligible;
+  logic fill_ready;
   logic [LEVELS-1:0] list_eligible;
   logic [LEVELS-1:0] list_above;
   logic [LEVELS-1:0] list_pick;
   logic [LEVEL_BITS-1:0] list_pick_level;
   logic [LEVEL_BITS-1:0] last_level;
   logic [31:0] list_pick_block;
-  logic [29:0] fill_block;
 
-  assign ar_free = !axi_arvalid || axi_arready;
-  assign fill_eligible = fill_req_valid && (fill_count != 2'(FILLS_OUTSTANDING));
+  assign ar_free = !skid_valid;
+  assign fill_eligible = fill_req_valid && fill_ready && (fill_count != 2'(FILLS_OUTSTANDING));
   assign list_eligible = list_req_valid & ~level_busy;
 
   // round robin, starting after the last level served
@@ -98,32 +110,98 @@ module blm_fetch
 
   assign fill_req_grant = ar_free && fill_eligible;
   assign list_req_grant = (ar_free && !fill_eligible) ? list_pick : '0;
-  assign fill_block = vertex_base + 30'(fill_req_handle);
 
-  // AR register
+  // the fill address is summed a byte a cycle after the request rises, then any carry runs
+  // through the high bits, so no long adder sits on the way to the AR register
+  logic [29:0] fill_block;
+  logic [FILL_MID_LSB:0] fill_low;
+  logic [HANDLE_BITS-FILL_MID_LSB:0] fill_mid;
+  logic [1:0] fill_step;
+  logic fill_carry_mid;
+  logic fill_carry_high;
+  logic fill_carry_upper;
+
+  assign fill_low = {1'b0, vertex_base[FILL_MID_LSB-1:0]}
+                    + {1'b0, fill_req_handle[FILL_MID_LSB-1:0]};
+  assign fill_mid = {1'b0, fill_block[HANDLE_BITS-1:FILL_MID_LSB]}
+                    + {1'b0, fill_req_handle[HANDLE_BITS-1:FILL_MID_LSB]}
+                    + (HANDLE_BITS-FILL_MID_LSB+1)'(fill_carry_mid);
+  assign fill_ready = fill_step[1] && !fill_carry_high && !fill_carry_upper;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_step <= 2'd0;
+      fill_carry_high <= 1'b0;
+      fill_carry_upper <= 1'b0;
+    end else begin
+      if (!fill_req_valid || fill_req_grant) begin
+        fill_step <= 2'd0;
+      end else if (fill_step != 2'd3) begin
+        fill_step <= fill_step + 2'd1;
+      end
+      fill_carry_high <= fill_step == 2'd1 && fill_mid[HANDLE_BITS-FILL_MID_LSB];
+      fill_carry_upper <= fill_carry_high && (&fill_block[FILL_UPPER_LSB-1:HANDLE_BITS]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_step == 2'd0) begin
+      fill_block <= {vertex_base[29:FILL_MID_LSB], fill_low[FILL_MID_LSB-1:0]};
+      fill_carry_mid <= fill_low[FILL_MID_LSB];
+    end else if (fill_step == 2'd1) begin
+      fill_block[HANDLE_BITS-1:FILL_MID_LSB] <= fill_mid[HANDLE_BITS-FILL_MID_LSB-1:0];
+    end else if (fill_carry_high) begin
+      fill_block[FILL_UPPER_LSB-1:HANDLE_BITS] <= fill_block[FILL_UPPER_LSB-1:HANDLE_BITS] + 1'b1;
+    end else if (fill_carry_upper) begin
+      fill_block[29:FILL_UPPER_LSB] <= fill_block[29:FILL_UPPER_LSB] + 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (fill_eligible) begin
+      grant_addr = {fill_block, 10'h000};
+      grant_len = FILL_BURST_LEN;
+      grant_id = ARID_FILL;
+    end else begin
+      grant_addr = {list_pick_block, 8'h00};
+      grant_len = LIST_BURST_LEN;
+      grant_id = {1'b0, list_pick_level};
+    end
+  end
+
+  // requests are granted against the skid register alone, so axi_arready only moves the
+  // registers below and stays off the arbiter and the burst tracking
+  assign ar_take = !axi_arvalid || axi_arready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       axi_arvalid <= 1'b0;
+      skid_valid <= 1'b0;
       last_level <= LEVEL_BITS'(LEVELS - 1);
     end else begin
-      if (fill_req_grant || (list_req_grant != '0)) begin
-        axi_arvalid <= 1'b1;
-      end else if (axi_arready) begin
-        axi_arvalid <= 1'b0;
+      if (ar_take) begin
+        axi_arvalid <= skid_valid || fill_req_grant || (list_req_grant != '0);
+        skid_valid <= 1'b0;
+      end else if (fill_req_grant || (list_req_grant != '0)) begin
+        skid_valid <= 1'b1;
       end
       if (list_req_grant != '0) last_level <= list_pick_level;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill_req_grant) begin
-      axi_araddr <= {fill_block, 10'h000};
-      axi_arlen <= FILL_BURST_LEN;
-      axi_arid <= ARID_FILL;
-    end else if (list_req_grant != '0) begin
-      axi_araddr <= {list_pick_block, 8'h00};
-      axi_arlen <= LIST_BURST_LEN;
-      axi_arid <= {1'b0, list_pick_level};
+    if (!skid_valid) begin
+      skid_addr <= grant_addr;
+      skid_len <= grant_len;
+      skid_id <= grant_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_take) begin
+      axi_araddr <= skid_valid ? skid_addr : grant_addr;
+      axi_arlen <= skid_valid ? skid_len : grant_len;
+      axi_arid <= skid_valid ? skid_id : grant_id;
     end
   end
 
@@ -205,6 +283,8 @@ module blm_fetch
     r_valid |-> (r_id <= ARID_FILL));
   a_one_grant: assert property (@(posedge clk) disable iff (rst)
     $onehot0({fill_req_grant, list_req_grant}));
+  a_fill_address: assert property (@(posedge clk) disable iff (rst)
+    fill_req_grant |-> fill_block == vertex_base + 30'(fill_req_handle));
 `endif
 
 endmodule

@@ -13,8 +13,8 @@ module blm_job_intake
   output logic start,
   output logic [LEVELS-1:0][START_BITS-1:0] start_block,
   output logic [LEVELS-1:0] start_empty,
-  output logic tile_valid,
   output logic [2*TILE_BITS-1:0] tile_position,
+  input  logic tile_advance,
   input  logic tile_pop,
   output logic skid_busy,
   output logic [3:0] tiles_admitted
@@ -40,6 +40,7 @@ module blm_job_intake
   logic [TILE_FIFO_DEPTH-1:0][2*TILE_BITS-1:0] tile_entry;
   logic [2:0] tile_write;
   logic [2:0] tile_read;
+  logic [2:0] tile_assembly;
   logic [3:0] tile_count;
   logic tile_fifo_pop;
 
@@ -100,7 +101,8 @@ module blm_job_intake
     end
   end
 
-  // tile fifo
+  // tile fifo; the assembly pointer runs ahead of the read pointer by the tiles whose END
+  // has entered the assembly but not yet left the port
   assign tile_fifo_pop = tile_pop && (tile_count != 4'd0);
 
   always_ff @(posedge clk) begin
@@ -108,10 +110,12 @@ module blm_job_intake
       tile_count <= 4'd0;
       tile_write <= 3'd0;
       tile_read <= 3'd0;
+      tile_assembly <= 3'd0;
     end else begin
       tile_count <= tile_count + 4'(admit) - 4'(tile_fifo_pop);
       if (admit) tile_write <= tile_write + 3'd1;
       if (tile_fifo_pop) tile_read <= tile_read + 3'd1;
+      if (tile_advance) tile_assembly <= tile_assembly + 3'd1;
     end
   end
 
@@ -119,13 +123,28 @@ module blm_job_intake
     if (admit) tile_entry[tile_write] <= head_position;
   end
 
-  assign tile_valid = (tile_count != 4'd0);
-  assign tile_position = tile_entry[tile_read];
+  assign tile_position = tile_entry[tile_assembly];
   assign tiles_admitted = tile_count;
 
 `ifndef SYNTHESIS
   a_tile_count: assert property (@(posedge clk) disable iff (rst) tile_count <= 4'(TILE_FIFO_DEPTH));
-  a_pop_when_valid: assert property (@(posedge clk) disable iff (rst) tile_pop |-> tile_valid);
+  a_pop_when_valid: assert property (@(posedge clk) disable iff (rst) tile_pop |-> tile_count != 4'd0);
+
+  // tiles admitted whose END has not reached the assembly
+  int tiles_ahead;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tiles_ahead <= 0;
+    end else begin
+      tiles_ahead <= tiles_ahead + int'(admit) - int'(tile_advance);
+    end
+  end
+
+  a_advance_when_ahead: assert property (@(posedge clk) disable iff (rst)
+    tile_advance |-> tiles_ahead != 0);
+  a_pop_after_advance: assert property (@(posedge clk) disable iff (rst)
+    tile_pop |-> 32'(tile_count) > tiles_ahead);
 `endif
 
 endmodule

@@ -6,8 +6,8 @@ module blm_primitive_assembly
   input  logic in_valid,
   input  primitive_t in_primitive,
   output logic credit_return,
-  input  logic tile_valid,
   input  logic [2*TILE_BITS-1:0] tile_position,
+  output logic tile_advance,
   output logic tile_pop,
   output logic tri_valid,
   input  logic tri_ready,
@@ -20,7 +20,8 @@ module blm_primitive_assembly
   localparam int POINTER_BITS = $clog2(STORE_DEPTH);
   localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
 
-  // bus register
+  // bus register, with the position of the tile that the entry belongs to; an END that
+  // enters it moves the tile FIFO's assembly pointer to the next tile
   logic bus_valid;
   primitive_t bus;
 
@@ -35,27 +36,32 @@ module blm_primitive_assembly
   always_ff @(posedge clk) begin
     if (in_valid) begin
       bus <= in_primitive;
+      bus.tile_x <= tile_position[TILE_BITS-1:0];
+      bus.tile_y <= tile_position[2*TILE_BITS-1:TILE_BITS];
     end
   end
+
+  assign tile_advance = in_valid && in_primitive.end_of_tile;
 
   // output FIFO: four stored entries behind the head register
   primitive_t [STORE_DEPTH-1:0] store;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0] stored;
-  logic head_valid;
   primitive_t head;
   logic pop;
   logic head_free;
   logic from_store;
   logic from_bus;
   logic to_store;
+  logic ending;
 
   assign pop = tri_valid && tri_ready;
-  assign head_free = !head_valid || pop;
+  assign head_free = !tri_valid || tri_ready;
   assign from_store = head_free && stored != '0;
   assign from_bus = head_free && stored == '0 && bus_valid;
   assign to_store = bus_valid && !from_bus;
+  assign ending = pop && head.end_of_tile;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -79,46 +85,18 @@ module blm_primitive_assembly
     end
   end
 
-  // head register; tile fields are taken from the tile FIFO when the entry reaches the
-  // head, because only there have all earlier end-of-tile transfers left the port
-  logic ending;
-  logic load;
-  logic tile_stale;
-
-  assign ending = pop && head.end_of_tile;
-  assign load = from_store || from_bus;
-
+  // head register; the source is chosen from registers alone, so tri_ready only enables it
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
       tri_valid <= 1'b0;
-    end else begin
-      if (head_free) begin
-        head_valid <= load;
-      end
-      if (load) begin
-        tri_valid <= tile_valid && !ending;
-      end else if (head_free) begin
-        tri_valid <= 1'b0;
-      end else if (!tri_valid) begin
-        tri_valid <= tile_valid;
-      end
+    end else if (head_free) begin
+      tri_valid <= stored != '0 || bus_valid;
     end
   end
 
-  // an entry loaded while an end-of-tile transfer leaves saw the old tile position, so it
-  // is held back for one cycle and takes the next tile's position then
-  assign tile_stale = head_valid && !tri_valid;
-
   always_ff @(posedge clk) begin
-    if (from_store) begin
-      head <= store[read_pointer];
-    end else if (from_bus) begin
-      head <= bus;
-    end
-    if (load || tile_stale) begin
-      head.tile_x <= tile_position[TILE_BITS-1:0];
-      head.tile_y <= tile_position[2*TILE_BITS-1:TILE_BITS];
+    if (head_free) begin
+      head <= stored != '0 ? store[read_pointer] : bus;
     end
   end
 
@@ -140,8 +118,6 @@ module blm_primitive_assembly
   // checks
   no_overflow: assert property (@(posedge clk) disable iff (rst)
     !(to_store && stored == COUNT_BITS'(STORE_DEPTH) && !from_store));
-  tile_present: assert property (@(posedge clk) disable iff (rst)
-    bus_valid |-> tile_valid);
   valid_held: assert property (@(posedge clk) disable iff (rst)
     tri_valid && !tri_ready |=> tri_valid && $stable(tri_data));
 

@@ -30,6 +30,8 @@ module blm_stream_decoder
   localparam int BEATS_IN_FLIGHT = 2;
   localparam int BLOCK_ENTRIES = 32;
   localparam int SPACE_BITS = SB_ADDR_BITS + 1;
+  localparam int MID_LSB = 7;
+  localparam int UPPER_LSB = START_BITS + 9;
 
   typedef enum logic [1:0] {
     LIST_IDLE,
@@ -42,7 +44,13 @@ module blm_stream_decoder
   logic outstanding;
   logic [SPACE_BITS-1:0] space;
   logic [5:0] reserve_left;
+  logic refund;
+  logic popped;
   logic [31:0] next_block;
+  logic low_carry;
+  logic sum_mid;
+  logic high_carry;
+  logic upper_carry;
 
   // landing buffer
   logic [BEAT_BITS-1:0] landing_data [LANDING_BEATS];
@@ -84,7 +92,6 @@ module blm_stream_decoder
   logic emit_end;
   logic emit_error;
   logic block_end;
-  logic follow_link;
   list_state_t block_next_state;
 
   always_comb begin
@@ -92,7 +99,6 @@ module blm_stream_decoder
     emit_block_end = 1'b0;
     emit_error = 1'b0;
     block_end = 1'b0;
-    follow_link = 1'b0;
     block_next_state = LIST_BLOCK;
 
     if (entry_present) begin
@@ -106,7 +112,6 @@ module blm_stream_decoder
       end else if (entry.kind == KIND_PRIMITIVE) begin
         emit_block = 1'b1;
       end else if (entry.kind == KIND_LINK) begin
-        follow_link = 1'b1;
         block_end = 1'b1;
         block_next_state = LIST_REQUEST;
       end else begin
@@ -134,23 +139,29 @@ module blm_stream_decoder
   // request
   logic request_raise;
 
-  assign request_raise = state == LIST_REQUEST && !req_valid && !outstanding &&
-                         space >= SPACE_BITS'(BLOCK_ENTRIES);
+  assign request_raise = state == LIST_REQUEST && !req_valid && !outstanding && !sum_mid &&
+                         !high_carry && space >= SPACE_BITS'(BLOCK_ENTRIES);
   assign req_block = next_block;
 
-  // space not yet reserved in the stream buffer
-  logic [SPACE_BITS-1:0] space_return;
+  // space not yet reserved in the stream buffer; returns are counted a cycle late, which
+  // keeps the entry decode and the buffer's read off the counter (the unused reservation
+  // comes from reserve_left, which holds still in the cycle after the block ends)
+  logic [SPACE_BITS-1:0] space_taken;
+  logic [SPACE_BITS-1:0] space_refund;
 
-  always_comb begin
-    space_return = '0;
-    if (request_raise) begin
-      space_return = -SPACE_BITS'(BLOCK_ENTRIES);
-    end else if (block_end) begin
-      space_return = SPACE_BITS'(reserve_left) - SPACE_BITS'(emit_block);
-    end else if (emit_end) begin
-      space_return = -SPACE_BITS'(1);
-    end
-  end
+  assign space_taken = request_raise ? SPACE_BITS'(BLOCK_ENTRIES) : SPACE_BITS'(emit_end);
+  assign space_refund = refund ? SPACE_BITS'(reserve_left) : '0;
+
+  // first block, summed a few bits a cycle so that no step is a long adder: the low bits
+  // in every idle cycle, the rest of start_block (which holds still until the next start) in
+  // the cycle after, then any carry through the high bits; the request waits for the sum
+  logic [MID_LSB:0] low_sum;
+  logic [START_BITS-MID_LSB:0] mid_sum;
+
+  assign low_sum = {1'b0, level_base[MID_LSB-1:0]} + {1'b0, start_block[MID_LSB-1:0]};
+  assign mid_sum = {1'b0, next_block[START_BITS-1:MID_LSB]}
+                   + {1'b0, start_block[START_BITS-1:MID_LSB]}
+                   + (START_BITS-MID_LSB+1)'(low_carry);
 
   // control
   always_ff @(posedge clk) begin
@@ -160,6 +171,11 @@ module blm_stream_decoder
       req_valid <= 1'b0;
       space <= SPACE_BITS'(SB_DEPTH);
       reserve_left <= '0;
+      refund <= 1'b0;
+      popped <= 1'b0;
+      sum_mid <= 1'b0;
+      high_carry <= 1'b0;
+      upper_carry <= 1'b0;
       landing_write <= '0;
       landing_read <= '0;
       landing_count <= '0;
@@ -167,7 +183,12 @@ module blm_stream_decoder
       write_valid <= 1'b0;
       list_error <= 1'b0;
     end else begin
-      space <= space + space_return + SPACE_BITS'(entry_popped);
+      space <= space - space_taken + space_refund + SPACE_BITS'(popped);
+      refund <= block_end;
+      popped <= entry_popped;
+      sum_mid <= state == LIST_IDLE;
+      high_carry <= sum_mid && state != LIST_IDLE && mid_sum[START_BITS-MID_LSB];
+      upper_carry <= high_carry && (&next_block[UPPER_LSB-1:START_BITS]);
       write_valid <= emit_block || emit_end;
       list_error <= emit_error;
 
@@ -204,7 +225,7 @@ module blm_stream_decoder
       case (state)
         LIST_IDLE: begin
           if (start) begin
-                  state <= start_empty ? LIST_EMPTY : LIST_REQUEST;
+            state <= start_empty ? LIST_EMPTY : LIST_REQUEST;
           end
         end
         LIST_REQUEST: begin
@@ -230,11 +251,19 @@ module blm_stream_decoder
 
   assign idle = state == LIST_IDLE && !outstanding && !start;
 
-  // datapath
+  // next_block takes every entry of a block, so it holds the address of the LINK that ends
+  // it, without the entry decode in its enable
   always_ff @(posedge clk) begin
-    if (state == LIST_IDLE && start) begin
-      next_block <= level_base + 32'(start_block);
-    end else if (follow_link) begin
+    if (state == LIST_IDLE) begin
+      next_block <= {level_base[31:MID_LSB], low_sum[MID_LSB-1:0]};
+      low_carry <= low_sum[MID_LSB];
+    end else if (sum_mid) begin
+      next_block[START_BITS-1:MID_LSB] <= mid_sum[START_BITS-MID_LSB-1:0];
+    end else if (high_carry) begin
+      next_block[UPPER_LSB-1:START_BITS] <= next_block[UPPER_LSB-1:START_BITS] + 1'b1;
+    end else if (upper_carry) begin
+      next_block[31:UPPER_LSB] <= next_block[31:UPPER_LSB] + 1'b1;
+    end else if (entry_present) begin
       next_block <= entry[31:0];
     end
 
@@ -244,6 +273,21 @@ module blm_stream_decoder
   end
 
 `ifndef SYNTHESIS
+  // the first request of a list carries the whole sum
+  logic first_request;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_request <= 1'b0;
+    end else if (state == LIST_IDLE && start) begin
+      first_request <= 1'b1;
+    end else if (req_valid && req_grant) begin
+      first_request <= 1'b0;
+    end
+  end
+
+  first_block_sum: assert property (@(posedge clk) disable iff (rst)
+    req_valid && req_grant && first_request |-> req_block == level_base + 32'(start_block));
   landing_overflow: assert property (@(posedge clk) disable iff (rst)
     !(landing_accept && landing_count == 3'(LANDING_BEATS) && !(entry_present && half)));
   space_overflow: assert property (@(posedge clk) disable iff (rst)
