@@ -25,7 +25,7 @@ package blm_pkg;
   localparam int GATES = 11;
 
   // vertex cache tag count, 16 to 32
-  localparam int VCACHE_TAGS = 32;
+  localparam int VCACHE_TAGS = 16;
   localparam int SLOT_BITS = $clog2(VCACHE_TAGS);
 
   // list entry kinds

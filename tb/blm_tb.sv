@@ -818,11 +818,21 @@ module blm_tb;
     if (pass_commit[number] != 0) ring_commit(pass_commit[number], refused);
   endtask
 
+  // the limit counts from the last transfer, so a slow pass with many misses is no stall
   task automatic wait_drained(input int limit);
     longint unsigned start;
+    int last_tile;
+    int last_transfer;
     start = cycle;
+    last_tile = check_pointer;
+    last_transfer = tile_position;
     while (check_pointer < record_job.size()) begin
       @(posedge clk_core);
+      if (check_pointer != last_tile || tile_position != last_transfer) begin
+        start = cycle;
+        last_tile = check_pointer;
+        last_transfer = tile_position;
+      end
       if (cycle - start > limit)
         fail($sformatf("stream stalled: tile %0d of %0d, transfer %0d, %0d bursts open",
                        check_pointer, record_job.size(), tile_position, bursts.size()));
