@@ -113,8 +113,10 @@ Fetch
 ~~~~~
 
 List requests use ``arid`` = level and fills ``arid`` = 8. Fills win arbitration, and levels
-are served round robin. The AR register holds one request; a requester is granted when the
-register is free or is emptied in the same cycle. Beats are registered at the port with
+are served round robin. The AR register has a skid register behind it, and a requester is
+granted while the skid register is empty, so ``axi_arready`` reaches only register enables.
+The fill address (``VERTEX_BASE`` + handle) is summed a byte a cycle, so a fill is granted
+from the second cycle after its request rises, or the third or fourth when a carry runs on. Beats are registered at the port with
 ``rid``, ``rresp`` and ``rlast``, and routed in the next cycle to their level's decoder or
 to the fill writer. Fill beats carry the slot and beat index of the fill, taken from a
 two-entry FIFO of outstanding fills. ``axi_rready`` is registered, and falls when any level's
@@ -124,7 +126,8 @@ Stream decoders
 ~~~~~~~~~~~~~~~
 
 A decoder reads one list at a time. At the start it writes END at once for an empty list;
-otherwise it requests the first block. It requests a block only when 32 entries of its
+otherwise it requests the first block once its address (``LEVEL_BASE`` + start) has been
+summed, which takes one to three cycles. It requests a block only when 32 entries of its
 stream buffer are reserved for it, and only after the previous block's LINK has been read.
 Landed beats are unpacked, entry 0 first, and written one entry a cycle. LINK gives the
 next block's address, END is written and ends the list, and both discard the rest of the
@@ -132,8 +135,8 @@ block. A list error writes END with ``list_error`` set and pulses the level's er
 stream buffer an END is stored with kind END and every other bit 0, except ``flags[0]``,
 which holds ``list_error``.
 The decoder is idle once it has written its END and the last beat of its burst has arrived.
-Unused reserved entries are returned at the end of each burst, and each entry read out of
-the SRAM returns one more.
+Unused reserved entries are returned in the cycle after each burst ends, and each entry read
+out of the SRAM returns one more a cycle after the read.
 
 Stream buffers
 ~~~~~~~~~~~~~~
@@ -203,8 +206,10 @@ credit return. END takes a credit and no read.
 Primitive assembly
 ~~~~~~~~~~~~~~~~~~
 
-The bus register, near the east edge, adds the tile position from the head of the tile FIFO
-and writes the output FIFO. The FIFO's head is a register that drives ``tri_valid`` and
+The bus register, near the east edge, adds the tile position and writes the output FIFO.
+The tile FIFO has two read pointers: the assembly pointer, which moves when an END enters
+the bus register and gives the position of the tile that the bus register is processing,
+and the head, which frees the entry when the end-of-tile transfer leaves the port. The FIFO's head is a register that drives ``tri_valid`` and
 ``tri_data``. Each pop returns a credit. The end-of-tile transfer pops the tile FIFO when it
 leaves the port.
 
@@ -225,7 +230,9 @@ refused while the request or the acknowledge is still high as seen by the ring d
 
 The status crossing runs the other way, continually: the core loads a holding register with
 the counters and status bits and raises its request, the ring domain copies the holding
-register when it sees the request and acknowledges.
+register when it sees the request and acknowledges. Each counter is kept as two 16-bit
+halves with a registered carry, and the holding register is not loaded while a carry is
+pending, so it never holds the halves apart.
 
 Each side holds its state while the other domain is in reset. After a core reset, the ring
 side drops its request, waits for the reset to end, and repeats the last answered commit if
