@@ -10,6 +10,8 @@ PNR_TOOL := laypnr
 SIM_TOOL := poppy
 SIM_RUN = $(SIM_TOOL) sim
 SIM_VERILATE = $(SIM_TOOL) verilate
+SIM_OPTIONS = --threads 1 --build-threads $(THREADS) --seed 1
+SIM_TWO_STATE = --two-state=random:1 --two-state-module blm
 
 # equivalence
 EQUIV_TOOL := eqcheck
