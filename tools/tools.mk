@@ -17,3 +17,9 @@ SIM_TWO_STATE = --two-state=random:1 --two-state-module blm
 EQUIV_TOOL := eqcheck
 EQUIV_PREPARE = python3 tools/eqcheck/prepare.py
 EQUIV_RUN = $(EQUIV_TOOL) --config
+
+# every tool above must be on the path
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done

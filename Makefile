@@ -1,0 +1,48 @@
+# bin list merger: RTL to hand-off views
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+THREADS ?= 4
+BUILD := build
+SIGNOFF_CONFIG := signoff/blm.toml
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/synth.mk
+include flow/layout.mk
+include flow/rc/rc.mk
+include scripts/checks.mk
+
+.PHONY: help ci-signoff equiv-place early ci signoff
+
+help:
+	@echo "targets: bench bench-sim xcheck synth equiv-synth floorplan place flow-ci early checks ci signoff"
+
+# sign-off checks that need only the sources
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+
+# constraints and taps on the placed block
+early: $(BUILD)/layout/place_detailed.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
+
+early-ci: $(BUILD)/layout/place_global.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
+
+# equivalence of the last netlist of the CI flow (scan stitched, placed) with the RTL
+equiv-place: $(BUILD)/layout/place_global.odb
+	$(EQUIV_PREPARE) $(BUILD)/equiv/place $(BUILD)/layout/place_global.v $(BUILD)/synth/stages \
+	  $(BUILD)/kit/kit.mk $(RTL_FILES)
+	cd $$(realpath $(BUILD)/equiv/place) && $(EQUIV_RUN) job.yaml
+
+# every CI step, counted; a step that fails does not stop the others
+CI_STEPS := ci-signoff flow-ci equiv-place early-ci check-floorplan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
