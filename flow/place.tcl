@@ -22,3 +22,4 @@ source $::env(FLOW_DIR)/report.tcl
 
 write_db $::env(LAYOUT_DIR)/place_global.odb
 write_def $::env(LAYOUT_DIR)/place_global.def
+write_verilog $::env(LAYOUT_DIR)/place_global.v
