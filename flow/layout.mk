@@ -7,7 +7,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export THREADS
 LAYOUT_TOOL = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 export KIT_TCL ?= $(abspath $(BUILD)/kit/kit.tcl)
-export NETLIST ?= $(abspath $(BUILD)/synth/blm.v)
+NETLIST_FILE ?= $(BUILD)/synth/blm.v
+export NETLIST := $(abspath $(NETLIST_FILE))
 export SDC_FILE := $(abspath $(SDC_FILE))
 export PLACE_SITE ?= asap7sc7p5t
 export MAKE_TRACKS ?= $(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -28,7 +29,7 @@ check-floorplan: $(LAYOUT)/place_detailed.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/place_detailed.def --kit $(KIT_TCL) \
 	  --outline $(LAYOUT)/outline.json
 
-$(LAYOUT)/outline.json: $(NETLIST) flow/floorplan.py flow/config.mk
+$(LAYOUT)/outline.json: $(NETLIST_FILE) flow/floorplan.py flow/config.mk
 	@mkdir -p $(LAYOUT)
 	python3 flow/floorplan.py --netlist $(NETLIST) --kit $(KIT_TCL) --utilization $(START_UTILIZATION) \
 	  --out $(LAYOUT)
