@@ -114,8 +114,9 @@ def main():
         cell_area += width * height
 
     core_area = (cell_area + macro_area) / utilization
-    core_height = snap_up(math.sqrt(core_area * aspect), ROW_GRID)
-    core_width = snap_up(core_area / core_height, COLUMN_GRID)
+    # the height to the nearest row-and-track step, then the width to the aspect ratio
+    core_height = round(round(math.sqrt(core_area * aspect) / ROW_GRID) * ROW_GRID, 4)
+    core_width = round(round(core_height / aspect / COLUMN_GRID) * COLUMN_GRID, 4)
     die_width = round(core_width + 2 * margin, 4)
     die_height = round(core_height + 2 * margin, 4)
     arrangement = "two_rows" if core_height >= 2 * BANK_HEIGHT + BANK_ROW_GAP else "one_row"

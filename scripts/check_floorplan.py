@@ -25,6 +25,7 @@ SITE_GRID = 0.054
 TRACK_GRID = 0.048
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_TOLERANCE = 0.005
+HEIGHT_GRID = 2.16
 PLACED_GROWTH = 0.10
 
 
@@ -209,7 +210,9 @@ def check_outline(checks, layout, outline, settings, masters):
     checks.item("aspect_ratio", abs(core_width / core_height - aspect) <= ASPECT_TOLERANCE * aspect,
                 "core %.4f:1 against %.2f:1" % (core_width / core_height, aspect))
     start = outline["start_utilization"]
-    checks.item("start_utilization", abs(start - target) <= UTILIZATION_TOLERANCE,
+    # the height moves in steps of one row-and-track grid, and the width follows the aspect ratio
+    grid_step = target * 2 * HEIGHT_GRID / core_height
+    checks.item("start_utilization", abs(start - target) <= max(UTILIZATION_TOLERANCE, grid_step / 2),
                 "%.1f%% of the core from %.0f um2 of cells after the scan swap and %.0f um2 of macros, "
                 "against %.0f%%" % (100 * start, outline["cell_area_um2"], outline["macro_area_um2"], 100 * target))
     area = 0.0
