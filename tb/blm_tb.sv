@@ -43,6 +43,7 @@ module blm_tb;
   // design
   logic rst_core_n = 1'b0;
   logic rst_ring_n = 1'b0;
+  logic test_mode = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_out;
   logic job_valid = 1'b0;
   logic job_ready;
@@ -76,7 +77,7 @@ module blm_tb;
     .rst_core_n     (rst_core_n),
     .rst_ring_n     (rst_ring_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        ('0),
     .scan_out       (scan_out),
     .job_valid      (job_valid),
@@ -139,6 +140,8 @@ module blm_tb;
   int pass_job_count [$];
   int pass_alt [$];
   int pass_commit [$];
+  int pass_repeat [$];
+  int pass_fills [$];
   int setting_pass [$];
   string setting_name [$];
   int setting_value [$];
@@ -172,6 +175,7 @@ module blm_tb;
   int tri_pct = 100;
   int job_gap = 3;
   int tile_gap = 0;
+  int tri_stall = 0;
 
   task automatic load_case(input string path);
     int fd;
@@ -209,11 +213,21 @@ module blm_tb;
         pass_job_count.push_back(0);
         pass_alt.push_back(-1);
         pass_commit.push_back(0);
+        pass_repeat.push_back(1);
+        pass_fills.push_back(-1);
       end else if (current < 0) begin
         fail($sformatf("%s: line before the first pass: %s", path, line));
       end else if (word == "alt") begin
         items = $sscanf(line, "alt %d", value0);
         pass_alt[current] = value0;
+      end else if (word == "repeat") begin
+        items = $sscanf(line, "repeat %d", value0);
+        if (items != 1 || value0 < 1) fail($sformatf("%s: bad line %s", path, line));
+        pass_repeat[current] = value0;
+      end else if (word == "fills") begin
+        items = $sscanf(line, "fills %d", value0);
+        if (items != 1 || value0 < 0) fail($sformatf("%s: bad line %s", path, line));
+        pass_fills[current] = value0;
       end else if (word == "set") begin
         items = $sscanf(line, "set %s %d", name, value0);
         if (items != 2) fail($sformatf("%s: bad line %s", path, line));
@@ -284,6 +298,7 @@ module blm_tb;
         "tri_pct": tri_pct = setting_value[i];
         "job_gap": job_gap = setting_value[i];
         "tile_gap": tile_gap = setting_value[i];
+        "tri_stall": tri_stall = setting_value[i];
         default: fail($sformatf("unknown setting %s", setting_name[i]));
       endcase
     end
@@ -310,9 +325,11 @@ module blm_tb;
   task automatic queue_pass(input int number);
     int alt;
     alt = pass_alt[number];
-    for (int i = 0; i < pass_job_count[number]; i++) begin
-      record_job.push_back(pass_first_job[number] + i);
-      record_alt.push_back(alt >= 0 ? pass_first_job[alt] + i : -1);
+    repeat (pass_repeat[number]) begin
+      for (int i = 0; i < pass_job_count[number]; i++) begin
+        record_job.push_back(pass_first_job[number] + i);
+        record_alt.push_back(alt >= 0 ? pass_first_job[alt] + i : -1);
+      end
     end
   endtask
 
@@ -502,7 +519,13 @@ module blm_tb;
         tri_pending = tri_valid === 1'b1;
         tri_held = tri_data;
       end
-      tri_ready <= chance(seed_driver, tri_pct);
+      // a stall holds tri_ready low from the start of its pass, so the block fills up behind it
+      if (tri_stall > 0) begin
+        tri_stall--;
+        tri_ready <= 1'b0;
+      end else begin
+        tri_ready <= chance(seed_driver, tri_pct);
+      end
 
       // job side
       if (job_pending && job_ready === 1'b1) begin
@@ -711,7 +734,8 @@ module blm_tb;
     // the node takes drive_slot at this edge
     taken_slot = drive_slot;
     taken_request = drive_request;
-    taken_in_reset = !ring_sync2;
+    // in test mode the reset port drives the node directly
+    taken_in_reset = test_mode ? !rst_ring_n : !ring_sync2;
     taken_exists = 1'b1;
     if (drive_request) -> request_taken;
     ring_sync2 = ring_sync1;
@@ -931,12 +955,19 @@ module blm_tb;
     check_register(REG_ID, BLOCK_ID);
   endtask
 
+  // a pass that gives its fill count uses each vertex block in one tile alone, so several
+  // misses on it must share one fill
   task automatic run_passes(input int first, input int last, input int limit);
+    longint unsigned fills_before;
     for (int number = first; number <= last; number++) begin
       start_pass(number);
       if (pass_commit[number] != 0) wait_config_valid(4000);
+      fills_before = fills_accepted;
       queue_pass(number);
       wait_drained(limit);
+      if (pass_fills[number] >= 0 && fills_accepted - fills_before != pass_fills[number])
+        fail($sformatf("pass %0d read %0d vertex blocks, expected %0d fills", number,
+                       fills_accepted - fills_before, pass_fills[number]));
     end
   endtask
 
@@ -1074,6 +1105,7 @@ module blm_tb;
     $display("FIGURE short_tiles_per_kcycle %0d", tiles * 1000 / (cycles == 0 ? 1 : cycles));
     $display("FIGURE short_tile_prims_per_kcycle %0d",
              primitives * 1000 / (cycles == 0 ? 1 : cycles));
+    run_passes(4, pass_first_job.size() - 1, 60000);
     check_counters();
   endtask
 
@@ -1224,6 +1256,26 @@ module blm_tb;
     wait_drained(60000);
     check_counters();
     if (slots_in_reset == 0) fail("no slot for the node met the ring reset");
+
+    // test mode takes the reset ports past their synchronizers; the tiles run as before
+    off_edge();
+    test_mode = 1'b1;
+    check_register(REG_ID, BLOCK_ID);
+    queue_pass(1);
+    wait_tiles(2);
+    @(posedge clk_ring);
+    #2.5;
+    fork
+      ring_reset(40.0);
+      ring_read(REG_ID, value);
+    join
+    check_ring_cleared();
+    wait_drained(60000);
+    check_counters();
+    wait_ring(3);
+    off_edge();
+    test_mode = 1'b0;
+    check_register(REG_ID, BLOCK_ID);
   endtask
 
   task automatic test_reset_min();

@@ -54,7 +54,8 @@ class Case:
 
     # passes
 
-    def new_pass(self, cfg=None, commit=0, settings=None, alt=None, regs=None):
+    def new_pass(self, cfg=None, commit=0, settings=None, alt=None, regs=None, repeat=1,
+                 fills=None):
         case_pass = {
             "memory": {},
             "errors": [],
@@ -65,6 +66,8 @@ class Case:
             "regs": list(regs or []),
             "commit": commit,
             "alt": alt,
+            "repeat": repeat,
+            "fills": fills,
         }
         if cfg is not None:
             case_pass["config"] = cfg
@@ -223,6 +226,10 @@ class Case:
             lines.append("pass %d\n" % number)
             if case_pass["alt"] is not None:
                 lines.append("alt %d\n" % case_pass["alt"])
+            if case_pass["repeat"] != 1:
+                lines.append("repeat %d\n" % case_pass["repeat"])
+            if case_pass["fills"] is not None:
+                lines.append("fills %d\n" % case_pass["fills"])
             for key, value in case_pass["settings"].items():
                 lines.append("set %s %d\n" % (key, value))
             for address, value in case_pass["regs"]:
@@ -286,9 +293,16 @@ def case_latency():
 def case_backpressure():
     case = Case("backpressure", 3)
     cfg = area_config(0x00300000, 0x000C0000)
-    case.new_pass(cfg, CONTROL_COMMIT, settings={"tri_pct": 30, "arready_pct": 60})
+
+    # one vertex block for each tile, and one tile in the block at a time: every block is read
+    # once however many primitives miss on it; from reset the misses pass every cache entry
+    case.new_pass(cfg, CONTROL_COMMIT, settings={"tile_gap": 20}, fills=20)
+    for index in range(20):
+        case.tile(cfg, index, 12, case.spread(case.rng.randint(4, 12), case.rng.sample(range(8), 3),
+                                              [0x400 + index]))
 
     # every primitive misses, so fills run under back-pressure
+    case.new_pass(settings={"tri_pct": 30, "arready_pct": 60, "tile_gap": 0})
     case.tile(cfg, 0, 0, case.spread(90, list(range(8)), list(range(0x200, 0x260))))
     case.random_tile(cfg, 1, 0, list(range(0x260, 0x290)), max_primitives=100)
 
@@ -317,6 +331,43 @@ def case_backpressure():
     case.vertex_block(cfg["vertex_base"], 0x341)
     case.lay_list(cfg["level_base"][4], entries, start_block=0x3FFF)
     case.tile(cfg, 127, 126, {0: case.spread(6, [0], [0x341])[0]})
+
+    # sums that carry: each level's first block crosses bit 14 and, in the second pass, runs on
+    # through bit 22; vertex blocks from handle 0xF up cross bit 16 into bit 20, then bit 22
+    for upper in (0x000, 0x1FF):
+        carry = config([(level + 1) << 24 | upper << 14 | 0x3FF0 for level in range(8)],
+                       0x007FFFF1 if upper else 0x000FFFF1)
+        case.new_pass(carry, CONTROL_COMMIT, settings={"tri_pct": 90, "arready_pct": 90})
+        handles = [0x0000, 0x000E, 0x000F, 0x1234, 0xFFFF]
+        for index in range(2):
+            starts = {}
+            for level, primitives in case.spread(48, list(range(8)), handles).items():
+                for _, _, handle, _ in primitives:
+                    case.vertex_block(carry["vertex_base"], handle)
+                starts[level] = ("start", case.lay_list(carry["level_base"][level],
+                                                        case.list_entries(primitives),
+                                                        start_block=0x10 + 8 * index + level))
+            case.tile(carry, 20 + index, 11, starts)
+
+    # the extreme handles under the first configuration
+    case.new_pass(cfg, CONTROL_COMMIT)
+    case.tile(cfg, 0, 13, case.spread(30, list(range(8)), [0x0000, 0xFFFF, 0x0400]))
+
+    # over 2^16 primitives since reset, so the counters carry into their upper halves
+    warm = list(range(0x500, 0x508))
+    case.new_pass(settings={"tri_pct": 100, "arready_pct": 100, "rgap_pct": 0, "job_gap": 0})
+    case.tile(cfg, 5, 14, case.spread(64, list(range(8)), warm, distinct_banks=True))
+    case.new_pass(repeat=32)
+    case.tile(cfg, 6, 14, case.spread(2048, list(range(8)), warm, distinct_banks=True,
+                                      step=(1, 2)))
+
+    # tri_ready held low while one long level-0 list and seven empty tiles go in; one of the
+    # lengths leaves the level-0 stream buffer with no room for the END of an empty tile
+    for length in range(144, 168, 4):
+        case.new_pass(settings={"tri_stall": 3000})
+        case.tile(cfg, 7, 15, case.spread(length, [0], warm[:2]))
+        for index in range(7):
+            case.tile(cfg, 8 + index, 15, {}, level0_empty=True)
     return case
 
 
@@ -455,6 +506,11 @@ def case_errors():
         count = case.rng.randint(1, 3)
         case.tile(cfg, index, 32, case.spread(count, case.rng.sample(range(8), count), warm,
                                               distinct_banks=True))
+
+    # over 2^16 empty tiles since reset, so the tile count carries into its upper half
+    case.new_pass(repeat=4100)
+    for index in range(16):
+        case.tile(cfg, 100 + index, 33, {}, level0_empty=True)
     return case
 
 
@@ -609,7 +665,8 @@ def main():
         case = build()
         text, results = case.render()
         path = os.path.join(CASE_DIR, case.name + ".case")
-        totals = model.total_counts(results)
+        totals = model.total_counts([jobs * case_pass["repeat"]
+                                     for case_pass, jobs in zip(case.passes, results)])
         if args.check:
             with open(path) as stream:
                 if stream.read() != text:
