@@ -20,7 +20,7 @@ help:
 
 # sign-off checks that need only the sources
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 # constraints and taps on the placed block
 early: $(BUILD)/layout/place_detailed.def
