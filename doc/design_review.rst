@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it. A second review of the plan added cases S1 to S6. Each row gives the case
 that failed, its severity, the fix that the specification now carries (or the reason for
-none), and the test or run that covers it. The last column says what that test has shown so
-far; "open" means the covering test has not yet been run on the design.
+none), and the test or run that covers it. The last column says what that test has shown on the
+RTL and bench of commit 623e80a; "open" means the covering test or run has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +24,8 @@ far; "open" means the covering test has not yet been run on the design.
      - high
      - Every gate stays open while a tile is admitted or a burst is outstanding, and closes
        16 cycles after both end.
-     - bench run ``long_latency``
-     - open
+     - bench run ``latency``
+     - passes
    * - R2
      - ``tri_ready`` falls while bank reads are in flight. A single-port bank cannot hold its
        read data, and the pin count has already fallen, so the primitive is lost.
@@ -33,30 +33,30 @@ far; "open" means the covering test has not yet been run on the design.
      - Bank reads are issued only against a credit for a free entry of a five-entry output
        FIFO at the east edge; nothing after the bank read stalls.
      - bench run ``backpressure``
-     - open
+     - passes
    * - R3
      - A long level-0 tile followed by many empty tiles lets about 100 tiles into the stream
        buffers, and their entries carry no tile position.
      - medium
      - An eight-entry tile FIFO from intake to assembly; a tile is admitted only with a free
        entry.
-     - bench run ``tile_fifo``
-     - open
+     - bench run ``backpressure``
+     - passes
    * - R4
      - A new ``VERTEX_BASE``, or new vertex data at the same address in the next frame, hits
        stale tags.
      - medium
      - Every configuration copy empties the tags; ``FLUSH`` forces a copy between frames.
      - bench run ``config``
-     - open
+     - passes
    * - R5
      - Each END costs one cycle in every node and one output transfer, so a peak window that
        spans short tiles reads below 1,000.
      - medium
      - Kept as the cost of the tile delimiter and stated in the interface; the peak is
        measured inside one tile.
-     - bench runs ``workload`` and ``short_tiles``
-     - open
+     - bench runs ``workload`` (peak inside one tile) and ``errors`` (short tiles)
+     - passes
    * - R6
      - The ring node is in synchronous reset when the first slot after ``rst_ring_n`` rises
        arrives, and the ring has no ready, so the slot is lost; slots for other nodes are
@@ -65,14 +65,14 @@ far; "open" means the covering test has not yet been run on the design.
      - The slot register has no reset and always forwards; in reset the node answers
        nothing and passes every slot on.
      - bench run ``ring_reset``
-     - open
+     - passes
    * - R7
      - A gated group that is closed when ``rst_core_n`` falls gets no edge, so its synchronous
        reset never acts.
      - medium
      - The gate enable registers reset to open.
-     - four-state run ``xcheck``; bench run ``resets``
-     - open
+     - four-state run ``xcheck``; bench run ``reset_min``
+     - passes
    * - R8
      - The core copies a half-written configuration, or never idles between back-to-back
        jobs, so a new frame runs with the old configuration.
@@ -80,7 +80,7 @@ far; "open" means the covering test has not yet been run on the design.
      - Staging registers, a commit that loads a holding register, admission stopped while a
        copy is pending, and a fresh copy after a core reset.
      - bench runs ``config`` and ``core_reset``
-     - open
+     - passes
    * - R9
      - A fill returns SLVERR; an empty slot hangs the queue, and a ready slot passes bad data
        without a flag.
@@ -88,7 +88,7 @@ far; "open" means the covering test has not yet been run on the design.
      - An error bit per tag: pinned primitives carry ``fill_error``, no lookup matches the
        entry, and it empties at pin count 0.
      - bench run ``errors``
-     - open
+     - passes
    * - R10
      - At about 1.6 W/mm\ :sup:`2` a single feed point per bump at 50 um pitch gives 2.9 to
        3.2% static drop against the 3% limit.
@@ -104,7 +104,7 @@ far; "open" means the covering test has not yet been run on the design.
      - Utilization counted after the scan swap; both arrangements scripted, chosen by the
        measured area.
      - floorplan check in CI
-     - open
+     - passes (two-row field chosen)
    * - R12
      - About 1,700 macro inputs need some 50 ps of hold each, which at three or more buffers a
        pin exceeds the cell and hold-area budgets.
@@ -120,7 +120,7 @@ far; "open" means the covering test has not yet been run on the design.
      - Synthesize at 16 and 32 tags and record both; correct the planned size from the first
        count after CTS; pad nothing.
      - first synthesis record
-     - open
+     - done: 58,378 and 61,258 cells, 16 tags set (run r01)
    * - S1
      - A job in the port skid buffer is counted as a tile in flight, and the copy waits for
        that count to reach 0 while the job waits for the copy: after a core reset, or a
@@ -129,7 +129,7 @@ far; "open" means the covering test has not yet been run on the design.
      - The copy waits only for tiles admitted to the decoders; a waiting job keeps the gates
        open but does not hold off the copy.
      - bench runs ``config`` and ``core_reset``
-     - open
+     - passes
    * - S2
      - A copy taken after the vertex-cache gate has closed pulses the flush into an unclocked
        group, so old tags hit in the next frame.
@@ -137,15 +137,15 @@ far; "open" means the covering test has not yet been run on the design.
      - A pending copy keeps every gate open, and the copy is taken only with every enable
        register at 1.
      - bench run ``config``
-     - open
+     - passes
    * - S3
      - The empty-list code 0x3FFF is also the level-0 start of tile (127,127) on a full
        2048 x 2048 screen, whose primitives would be dropped without an error.
      - medium
      - Job bit 126 marks level 0 empty; 0x3FFF is an ordinary level-0 block index. Levels 1
        to 7 keep the code.
-     - bench run ``tile_fifo``
-     - open
+     - bench run ``backpressure``
+     - passes
    * - S4
      - A second commit during a copy sets a resend flag; the resend later loads staging
        registers that already hold part of a third configuration, and a job sent after the
@@ -154,7 +154,7 @@ far; "open" means the covering test has not yet been run on the design.
      - No resend flag: a commit while a copy is pending is not answered and has no effect,
        so the master retries it; admission stops within 3 core cycles of the answer.
      - bench run ``config``
-     - open
+     - passes
    * - S5
      - An asynchronously asserted ring reset can switch the slot register's select while its
        48 bits are captured, and a read can leave with a mixed response.
@@ -162,7 +162,7 @@ far; "open" means the covering test has not yet been run on the design.
      - The ring domain's reset asserts and releases synchronously to ``clk_ring``; one signal
        drives the resets, the decode and the slot select.
      - RTL structure (``blm_reset_sync_ring``); bench run ``ring_reset``
-     - open
+     - passes
    * - S6
      - Added insertion delay at the macro clock pins makes the macros sample later, which
        widens the hold requirement at their inputs instead of covering it.
