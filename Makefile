@@ -10,13 +10,14 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/synth.mk
 include flow/layout.mk
+include flow/finish.mk
 include flow/rc/rc.mk
 include scripts/checks.mk
 
 .PHONY: help ci-signoff equiv-place early ci signoff
 
 help:
-	@echo "targets: bench bench-sim xcheck synth equiv-synth floorplan place flow-ci early checks ci signoff"
+	@echo "targets: bench bench-sim xcheck synth equiv-synth floorplan place cts route final gds views flow-ci early checks ci signoff"
 
 # sign-off checks that need only the sources
 ci-signoff:

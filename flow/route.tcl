@@ -1,0 +1,147 @@
+source $::env(FLOW_DIR)/margins.tcl
+source $::env(KIT_TCL)
+set_thread_count $::env(THREADS)
+set step $::env(ROUTE_STEP)
+
+read_lef $kit(tech_lef)
+foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
+  read_lef $lef
+}
+foreach lib [concat $kit(libs_ss) $kit(libs_ff) $kit(macro_libs)] {
+  read_liberty $lib
+}
+
+if { $step == "global" } {
+  read_db $::env(LAYOUT_DIR)/cts.odb
+} else {
+  read_db $::env(LAYOUT_DIR)/route_global.odb
+}
+define_stage_scenes
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells -quiet $kit(cells_dont_use_layout)]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+source $::env(FLOW_HOOKS)/stages.tcl
+
+set block [ord::get_db_block]
+set reports $::env(LAYOUT_DIR)/reports
+file mkdir $reports
+
+# global routes, no overflow allowed
+proc route_globally { } {
+  global reports step
+  global_route -congestion_report_file $reports/${step}_congestion.rpt -verbose
+}
+
+# constraints after the wire estimate: each port counts from the register nearest the mean
+# arrival, and that register must be chosen on wire delays, as sign-off chooses it
+route_globally
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_stage_constraints
+
+if { $step == "global" } {
+  utl::info FLW 985 [format "global routes: setup %.1f ps, hold %.1f ps before repair" [worst_slack -max] [worst_slack -min]]
+
+  # repair on the global routes, hold with the hold-fix cells alone
+  without_holds { repair_design {*}$repair_design_tool_options }
+  repair_timing -setup -setup_margin $groute_setup_margin
+  set other_buffers {}
+  foreach cell [get_lib_cells -quiet {*/BUF* */HB*}] {
+    if { [get_name $cell] ni $kit(cells_hold) } {
+      lappend other_buffers $cell
+    }
+  }
+  set_dont_use $other_buffers
+  repair_timing -hold -hold_margin $groute_hold_margin
+  reset_dont_use
+  set_dont_use [get_lib_cells -quiet $kit(cells_dont_use_layout)]
+
+  # legalized cells, routes redone
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/${step}_congestion.rpt
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+
+  # antennas; ASAP7 has no rules, so nothing is expected
+  check_antennas -report_file $reports/route_global_antennas.rpt
+
+  foreach corner [lmap scene [get_scenes] { get_name $scene }] {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+      > $reports/route_global_${corner}_setup.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+      > $reports/route_global_${corner}_hold.rpt
+  }
+  report_design_area
+  report_stage_margins groute
+
+  write_db $::env(LAYOUT_DIR)/route_global.odb
+  write_def $::env(LAYOUT_DIR)/route_global.def
+} else {
+  # M5 kept off the macro pins
+  # the stream buffers' pins are tiny M4 squares 24 nm from the ends of the macro's own supply
+  # stripes; where an M5 track runs over one, the router drops a via into it whose M4 enclosure
+  # reaches the stripe, so M5 is blocked over every macro pin while routing and the pins are
+  # entered along M4
+  set dbu [$block getDbUnitsPerMicron]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set reach [expr { round(0.024 * $dbu) }]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set transform [odb::dbTransform]
+    $transform setOrient [$inst getOrient]
+    $transform setOffset [$inst getOrigin]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND} } {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if { [[$box getTechLayer] getName] != "M4" } {
+            continue
+          }
+          set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          $transform apply $rect
+          lappend keepouts [odb::dbObstruction_create $block $m5 \
+            [expr { [$rect xMin] - $reach }] [expr { [$rect yMin] - $reach }] \
+            [expr { [$rect xMax] + $reach }] [expr { [$rect yMax] + $reach }]]
+        }
+      }
+    }
+  }
+  utl::info FLW 986 "M5 kept off [llength $keepouts] macro pins for detailed routing"
+
+  # detailed routes
+  detailed_route -output_drc $reports/route_detailed_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+  utl::info FLW 987 "router violations left: [detailed_route_num_drvs]"
+  check_antennas -report_file $reports/route_detailed_antennas.rpt
+  global_connect
+
+  # database and DEF before extraction, which drops the router's patches
+  write_db $::env(LAYOUT_DIR)/route_detailed.odb
+  write_def $::env(LAYOUT_DIR)/route_detailed.def
+
+  # extracted timing
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(LAYOUT_DIR)/route_detailed.spef
+  read_spef $::env(LAYOUT_DIR)/route_detailed.spef
+  foreach corner [lmap scene [get_scenes] { get_name $scene }] {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+      > $reports/route_detailed_${corner}_setup.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+      > $reports/route_detailed_${corner}_hold.rpt
+  }
+  report_wire_length -summary -detailed_route
+  report_stage_margins route
+}
