@@ -70,13 +70,25 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n
 # asynchronous resets: removal is covered by the two-stage release of each synchronizer
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
-# scan ports, 30% of the core period
+# scan ports, 30% of their clock's period
 # the chains shift only in shift mode, which has its own constraints; these delays keep the
-# chain ends timed once the chains are stitched
-set_input_delay {*}$core -max 353 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 353 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# chain ends timed once the chains are stitched. Chains 30 and 31 hold the ring domain's flops.
+set scan_core_in {}
+set scan_core_out {}
+for {set chain 0} {$chain < 30} {incr chain} {
+  lappend scan_core_in [get_ports "scan_in\\\[$chain\\\]"]
+  lappend scan_core_out [get_ports "scan_out\\\[$chain\\\]"]
+}
+set scan_ring_in [get_ports {scan_in\[30\] scan_in\[31\]}]
+set scan_ring_out [get_ports {scan_out\[30\] scan_out\[31\]}]
+set_input_delay {*}$core -max 353 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 353 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$ring -max 3000 $scan_ring_in
+set_input_delay {*}$ring -min 0 $scan_ring_in
+set_output_delay {*}$ring -max 3000 $scan_ring_out
+set_output_delay {*}$ring -min 0 $scan_ring_out
 
 # crossings between clk_core and clk_ring
 # the configuration and status crossings are four-phase handshakes through two-flop

@@ -54,6 +54,8 @@ export PDN_MESH_WIDTH = 1.6
 
 # scan
 export SCAN_CHAINS = 32
+# the last two chains hold the ring domain's flops
+export SCAN_RING_CHAINS = 2
 export SCAN_CHAIN_LIMIT = 600
 # synchronizer stages stay out of the chains: every blm_sync instance is named u_sync_*
 export SCAN_EXCLUDE = u_reset_core.* u_reset_ring.* u_reset_core_in_ring.* u_reset_ring_in_core.* *.u_sync_*.*

@@ -82,6 +82,7 @@ def main():
     parser.add_argument("--kit", required=True, help="kit.tcl of the technology set-up")
     parser.add_argument("--utilization", type=float, required=True, help="start utilization in percent")
     parser.add_argument("--out", required=True, help="folder for the outline files and power_sources.toml")
+    parser.add_argument("--frozen", help="outline fixed at RTL freeze, used in place of the derived one")
     args = parser.parse_args()
 
     utilization = args.utilization / 100
@@ -117,6 +118,11 @@ def main():
     # the height to the nearest row-and-track step, then the width to the aspect ratio
     core_height = round(round(math.sqrt(core_area * aspect) / ROW_GRID) * ROW_GRID, 4)
     core_width = round(round(core_height / aspect / COLUMN_GRID) * COLUMN_GRID, 4)
+    if args.frozen:
+        with open(args.frozen) as stream:
+            frozen = json.load(stream)
+        core_width = frozen["core_width_um"]
+        core_height = frozen["core_height_um"]
     die_width = round(core_width + 2 * margin, 4)
     die_height = round(core_height + 2 * margin, 4)
     arrangement = "two_rows" if core_height >= 2 * BANK_HEIGHT + BANK_ROW_GAP else "one_row"

@@ -29,10 +29,14 @@ check-floorplan: $(LAYOUT)/place_detailed.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/place_detailed.def --kit $(KIT_TCL) \
 	  --outline $(LAYOUT)/outline.json
 
-$(LAYOUT)/outline.json: $(NETLIST_FILE) flow/floorplan.py flow/config.mk
+# the outline was fixed at RTL freeze (flow/outline.json); floorplan.py still derives one from
+# the netlist, for the record of the utilization that the frozen outline gives
+$(LAYOUT)/outline.json: $(NETLIST_FILE) flow/floorplan.py flow/config.mk flow/outline.json
 	@mkdir -p $(LAYOUT)
 	python3 flow/floorplan.py --netlist $(NETLIST) --kit $(KIT_TCL) --utilization $(START_UTILIZATION) \
-	  --out $(LAYOUT)
+	  --frozen flow/outline.json --out $(LAYOUT)
+	cmp -s $(LAYOUT)/power_sources.toml signoff/power_sources.toml \
+	  || { echo "signoff/power_sources.toml differs from the outline's bumps: regenerate it"; exit 1; }
 
 # the DEF and netlist of a stage are written with its database
 $(LAYOUT)/%.def $(LAYOUT)/%.v: $(LAYOUT)/%.odb ;
