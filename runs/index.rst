@@ -48,3 +48,13 @@ the paths, the diagnosis and what followed.
      - not run
      - 66,378 placed
      - 9,882 after scan swap
+   * - r03 first route
+     - 162533e, 16 tags
+     - routed, GDS, views
+     - +104.7 extracted (sign-off: +112)
+     - 0
+     - +10.3 at FF (sign-off: +11.9)
+     - 0
+     - 0 router; 383 deck markers (grid vias)
+     - 5,234 hold buffers among the placed cells
+     - hold buffers 3.1% of cell area
