@@ -328,3 +328,25 @@ so that an SRAM is clocked slightly earlier than its drivers. An SRAM input need
 50 ps of hold. Clocking the SRAM later than its drivers would widen that window by the same
 amount, while clocking it earlier narrows it at the cost of input setup slack, of which the
 SRAM inputs have more than 250 ps after placement. ``scan_en`` has a buffer tree of its own.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ceb838a, with ``VCACHE_TAGS`` = 16. Synthesis of that RTL at SS
+gave 59,749 cells, of which 15,359 are registers, and 9,683 um\ :sup:`2` of standard cells
+after the scan swap, with 13,483 um\ :sup:`2` of macros. At 52% that sets the core to
+235.008 x 187.920 um (1.2506:1, 52.5% as snapped to the row and track grid), with a die of
+239.328 x 192.240 um. The outline is fixed in ``flow/outline.json``. Later RTL changes
+need a reason from a report, a review or a failing test.
+
+Planned size
+------------
+
+The plan estimated about 35,000 cells after synthesis and 42,000 to 46,000 placed. The first
+synthesis gave 58,378 cells at 16 tags and 61,258 at 32, so the tag count, set to 16 to come
+nearest the planned 50,000, cannot bring the block there. The largest contributors are the
+eight decoders (about 2,100 cells each with their four-beat landing buffers), the assembly's
+five-entry 448-bit output FIFO with its bus register (about 8,500 cells) and the tags. The
+placed count after the clock tree and repair is the planned size from here on; the routed
+block of run r03 holds about 67,000 placed cells including 5,234 hold buffers. Nothing is
+padded.
