@@ -76,11 +76,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 set scan_core_in {}
 set scan_core_out {}
 for {set chain 0} {$chain < 30} {incr chain} {
-  lappend scan_core_in [get_ports "scan_in\\\[$chain\\\]"]
-  lappend scan_core_out [get_ports "scan_out\\\[$chain\\\]"]
+  lappend scan_core_in [get_ports "scan_in\[$chain\]"]
+  lappend scan_core_out [get_ports "scan_out\[$chain\]"]
 }
-set scan_ring_in [get_ports {scan_in\[30\] scan_in\[31\]}]
-set scan_ring_out [get_ports {scan_out\[30\] scan_out\[31\]}]
+set scan_ring_in [get_ports {scan_in[30] scan_in[31]}]
+set scan_ring_out [get_ports {scan_out[30] scan_out[31]}]
 set_input_delay {*}$core -max 353 $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
 set_output_delay {*}$core -max 353 $scan_core_out

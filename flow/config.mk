@@ -52,6 +52,9 @@ export BUMP_PAD = 16
 export PDN_MESH_PITCH = 10
 export PDN_MESH_WIDTH = 1.6
 
+# clock nets that get the tree's wide-spacing rule
+export CTS_APPLY_NDR ?= half
+
 # scan
 export SCAN_CHAINS = 32
 # the last two chains hold the ring domain's flops

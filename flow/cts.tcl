@@ -53,23 +53,6 @@ proc driver_of { net } {
   return NULL
 }
 
-# placement as it came, ideal clocks
-estimate_parasitics -placement
-report_stage_margins place
-
-# input port buffers, kept through the repairs, which take out buffers that they find idle
-buffer_ports -inputs
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [llength [$net getITerms]] != 1 } {
-    continue
-  }
-  set inst [[lindex [$net getITerms] 0] getInst]
-  if { [string match BUF* [[$inst getMaster] getName]] } {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-}
-
 # enable registers beside their gates
 set gate_pitch [expr { round(0.54 * $dbu) }]
 foreach inst [$block getInsts] {
@@ -113,6 +96,7 @@ utl::info FLW 975 "[llength $macro_clocks] macro clock pins taken off their nets
 # clock tree
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+  -apply_ndr $::env(CTS_APPLY_NDR) \
   {*}$cts_tool_options
 report_cts -out_file $reports/cts_tree.rpt
 estimate_parasitics -placement
