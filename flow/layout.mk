@@ -12,7 +12,8 @@ export NETLIST := $(abspath $(NETLIST_FILE))
 export SDC_FILE := $(abspath $(SDC_FILE))
 export PLACE_SITE ?= asap7sc7p5t
 export MAKE_TRACKS ?= $(PLATFORM_DIR)/openRoad/make_tracks.tcl
-export SET_RC_TCL ?= $(PLATFORM_DIR)/setRC.tcl
+export PLATFORM_SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export SET_RC_TCL := $(abspath flow/rc/set_rc.tcl)
 export TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_L
 
 FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
