@@ -14,7 +14,7 @@ include flow/finish.mk
 include flow/rc/rc.mk
 include scripts/checks.mk
 
-.PHONY: help ci-signoff equiv-place early ci signoff
+.PHONY: help ci-signoff equiv-place early ci signoff picture
 
 help:
 	@echo "targets: bench bench-sim xcheck synth equiv-synth floorplan place cts route final gds views flow-ci early checks ci signoff"
@@ -35,6 +35,12 @@ equiv-place: $(BUILD)/layout/place_global.odb
 	$(EQUIV_PREPARE) $(BUILD)/equiv/place $(BUILD)/layout/place_global.v $(BUILD)/synth/stages \
 	  $(BUILD)/kit/kit.mk $(RTL_FILES)
 	cd $$(realpath $(BUILD)/equiv/place) && $(EQUIV_RUN) job.yaml
+
+# the README's picture of the finished layout, generated from it
+picture: $(BUILD)/layout/final.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final IMAGE_RESOLUTION=0.5 IMAGE_FILE=$(abspath doc/images/layout.png) \
+	  openroad -exit -no_splash -threads $(THREADS) -log $(BUILD)/layout/picture.log flow/image.tcl
 
 # every CI step, counted; a step that fails does not stop the others
 CI_STEPS := ci-signoff flow-ci equiv-place early-ci check-floorplan

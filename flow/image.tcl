@@ -19,4 +19,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.25 $::env(LAYOUT_DIR)/$stage.png
+set resolution [expr { [info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25 }]
+set picture [expr { [info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$::env(LAYOUT_DIR)/$stage.png" }]
+save_image -resolution $resolution $picture
