@@ -58,3 +58,23 @@ the paths, the diagnosis and what followed.
      - 0 router; 383 deck markers (grid vias)
      - 5,234 hold buffers among the placed cells
      - hold buffers 3.1% of cell area
+   * - r04 full1, whole sign-off
+     - ceb838a, flow 5d59495
+     - sign-off
+     - +179 (sign-off)
+     - 0
+     - +7.7 at FF
+     - 0
+     - 0 router; 412 deck markers (grid vias)
+     - 59,733 synthesized, 70,613 placed
+     - 10,575
+   * - r05 layer RC
+     - same layout
+     - RC fit and check
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
