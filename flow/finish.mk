@@ -62,3 +62,28 @@ $(VIEWS)/timing_views.sdc: $(SDC_FILE)
 
 $(VIEWS)/blm_%.lib $(VIEWS)/blm_%.spef: $(LAYOUT)/final.odb flow/views.tcl $(VIEWS)/timing_views.sdc
 	VIEW=$* VIEW_SDC=$(abspath $(VIEWS)/timing_views.sdc) $(VIEW_RUN) -log $(VIEWS)/$*.log flow/views.tcl
+
+# sign-off from a clean build folder: every stage to GDS and views, then sign-off and the
+# project's own checks; every step runs and is reported, and the target fails if any failed
+SIGNOFF_DATABASE = $(LAYOUT)/final.odb
+SIGNOFF_STEPS = "signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/blm" \
+  "$(MAKE) --no-print-directory checks" \
+  "$(MAKE) --no-print-directory rc-fit RC_DATABASE=$(SIGNOFF_DATABASE)" \
+  "$(MAKE) --no-print-directory rc-check RC_DATABASE=$(SIGNOFF_DATABASE)"
+
+.PHONY: signoff
+
+signoff:
+	@test -n "$(BUILD)" || { echo "signoff: BUILD is empty"; exit 1; }
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT) $(VIEWS) $(CHECKS_BUILD) $(RC)
+	@failed=0; total=0; \
+	if $(MAKE) --no-print-directory floorplan && $(MAKE) --no-print-directory place cts route gds views; then \
+	  for step in $(SIGNOFF_STEPS); do \
+	    total=$$((total + 1)); echo "signoff: $$step"; \
+	    if ! $$step; then failed=$$((failed + 1)); echo "signoff: failed: $$step"; fi; \
+	  done; \
+	  echo "signoff: $$failed of $$total steps failed"; \
+	else \
+	  failed=1; echo "signoff: the build failed, so sign-off and the project's checks did not run"; \
+	fi; \
+	test $$failed -eq 0

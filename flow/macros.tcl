@@ -31,8 +31,8 @@ set buffer_width [expr { [[[lindex $buffers 0] getMaster] getWidth] / double($db
 set buffer_height [expr { [[[lindex $buffers 0] getMaster] getHeight] / double($dbu) }]
 
 # x on the 0.432 um grid (sites and M5 tracks), y on the 0.048 um M4 tracks that the pins sit on
-proc place_on_grid { inst x y orientation } {
-  set x [expr { round($x / 0.432) * 0.432 }]
+proc place_on_grid { inst x y orientation { shift 0.0 } } {
+  set x [expr { round($x / 0.432) * 0.432 + $shift }]
   set y [expr { round($y / 0.048) * 0.048 }]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
@@ -81,6 +81,10 @@ foreach row_y $rows {
 
 # stream buffers: columns in mirrored pairs around the channel of the decoders' write side and the leaves
 set buffer_channel 24.0
+
+# an R0 buffer's pins would lie under M5 tracks, where the router drops vias whose M4 enclosure
+# reaches the macro's supply stripes; four sites east puts them midway between two tracks
+set buffer_shift 0.216
 if { $arrangement == "two_rows" } {
   set columns 2
   set stack 4
@@ -104,7 +108,8 @@ for { set row 0 } { $row < $stack } { incr row } {
   for { set column 0 } { $column < $columns } { incr column 2 } {
     set x [expr { $cluster_x0 + ($column / 2) * (2 * $buffer_width + $buffer_channel + $back_gap) }]
     place_on_grid [lindex $buffers $level] $x $y MY
-    place_on_grid [lindex $buffers [expr { $level + 1 }]] [expr { $x + $buffer_width + $buffer_channel }] $y R0
+    place_on_grid [lindex $buffers [expr { $level + 1 }]] [expr { $x + $buffer_width + $buffer_channel }] $y R0 \
+      $buffer_shift
     incr level 2
   }
 }

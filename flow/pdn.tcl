@@ -19,10 +19,21 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y
+# a second M8 set midway gives each M5 strap twice the stacks, which wins back most of the cuts
+# that the short via arrays below give up; M8 carries no signals
+# at 0.48 um the stacks get six rows on every cut layer alike, and the grid generator silently
+# drops straps of 0.6 um or more in this set
+set between_width 0.48
+set between_y [expr { fmod($mesh_y + $mesh_pitch / 4.0, $mesh_pitch) }]
+add_pdn_stripe -grid core -layer M8 -width $between_width -spacing [expr { $mesh_pitch / 2.0 - $between_width }] \
+  -pitch $mesh_pitch -offset $between_y
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# M6 may be at most 0.64 um wide across its direction, and each M6 pad of the stack is as tall as
+# the cut array, so the arrays stop at eight rows (0.6 um pads); with as many rows on every cut
+# layer, the M7 pads also enclose each V7 cut
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # the M5 straps cross the macros' M4 supply stripes

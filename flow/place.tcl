@@ -13,6 +13,22 @@ source $::env(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$::env(PLACE_PINS_ARGS)
 source $::env(FLOW_DIR)/check_constraints.tcl
 
+# input port buffers, after the scan ports have their loads
+# dont_touch keeps them through the repairs, which take out buffers that they find idle, and
+# also keeps their size, so the cell is named: the default is the smallest buffer, a hold cell
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if { [string match BUF* [[$inst getMaster] getName]] } {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 source $::env(FLOW_DIR)/check_layout.tcl

@@ -1,3 +1,4 @@
+source $::env(FLOW_DIR)/margins.tcl
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(LAYOUT_DIR)/place_global.odb
 read_sdc $::env(SDC_FILE)
@@ -26,3 +27,12 @@ write_verilog $::env(LAYOUT_DIR)/place_detailed.v
 # congestion estimate, after the database is written so that no guides are kept
 global_route -allow_congestion -verbose \
   -congestion_report_file $::env(LAYOUT_DIR)/reports/place_detailed_congestion.rpt
+
+# margins of the placed block, clocks ideal, at both corners and in both modes
+foreach lib $kit(libs_ff) {
+  read_liberty $lib
+}
+define_stage_scenes
+read_stage_constraints
+estimate_parasitics -placement
+report_stage_margins place
