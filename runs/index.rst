@@ -78,3 +78,13 @@ the paths, the diagnosis and what followed.
      - not judged
      - not judged
      - not judged
+   * - r06 full2, whole sign-off
+     - ceb838a, flow of r06
+     - sign-off, OPEN (sdc only)
+     - +233 (sign-off)
+     - 0
+     - +10.2 at FF
+     - 0
+     - 0
+     - 59,733 synthesized, 70,419 placed
+     - 10,572
