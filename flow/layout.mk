@@ -51,7 +51,7 @@ $(LAYOUT)/place_global.odb: $(LAYOUT)/floorplan.odb $(PLACE_SCRIPTS) $(SDC_FILE)
 	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(LAYOUT)/place_global.log; then \
 	  echo "place_global: constraints that match nothing"; rm -f $@; exit 1; fi
 
-$(LAYOUT)/place_detailed.odb: $(LAYOUT)/place_global.odb flow/place_detailed.tcl flow/check_layout.tcl \
+$(LAYOUT)/place_detailed.odb: $(LAYOUT)/place_global.odb flow/place_detailed.tcl flow/margins.tcl flow/check_layout.tcl \
   flow/check_grid.tcl flow/report.tcl
 	$(LAYOUT_TOOL) -log $(LAYOUT)/place_detailed.log flow/place_detailed.tcl
 

@@ -13,3 +13,9 @@ Sign-off figures: setup +233 ps (func, SS), +5.19 ns (shift, SS); hold +10.2 ps 
 skew 36 ps; drc 0 violations; router violations 0; IR drop 1.81% (12.7 mV); 70,419 placed
 cells at 55.0% utilization; power 122.5 mW at TT; coverage 100%; mutants 27 of 30 and 19 of
 20; gate-level simulation 22 of 22.
+
+The grid change before this run did two things: the M5-M8 via arrays stop at eight rows,
+which clears M6.W.2 and V7.M7.EN.1, and a second set of 0.48 um M8 straps midway between the
+bump straps carries six-row stacks. Eight rows alone raised the drop to 2.82%; with the
+midway straps it is 1.81%. The commit that landed the grid change quotes the 2.82% of the
+intermediate grid, which is not the committed one.
