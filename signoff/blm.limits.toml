@@ -67,6 +67,31 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# clock, reset and test ports in functional operation
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+# scan ports are static in functional operation; their chain ends keep the test budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 # scan shift, every port
 [[timing.port]]
 name = "*"
@@ -79,3 +104,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_peak_prims_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: core 235.008 x 187.920 um (1.25:1, 52% starting utilization), die 239.328 x 192.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 46009
