@@ -24,11 +24,13 @@ CELL_MODELS := $(CHECKS_BUILD)/cells/asap7_cells.v
 CLOCK_GATE_MODEL := tb/cells/ICGx2_ASAP7_75t_L.sv
 MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeram_256x128.sv
 
-.PHONY: checks check-scan check-vt check-hold-area check-idle-power
+.PHONY: checks check-scan check-vt check-hold-area check-idle-power check-merge-latency \
+  check-merge-latency-negative
 
 # every check runs, and the target fails if any of them does
 checks:
-	@status=0; for check in check-scan check-vt check-hold-area check-idle-power; do \
+	@status=0; for check in check-scan check-vt check-hold-area check-idle-power \
+	    check-merge-latency; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; exit $$status
 
@@ -53,3 +55,50 @@ check-idle-power: $(CELL_MODELS)
 	  --wrapper scripts/idle_power/power_tb.sv --power-tcl scripts/idle_power/power.tcl \
 	  --simulator "$(SIM_RUN) $(SIM_OPTIONS)" --traced-simulator "$(SIM_RUN) $(SIM_OPTIONS) $(SIM_TWO_STATE)" \
 	  --threads $(THREADS) --build $(CHECKS_BUILD)/idle_power
+
+# merge latency: the stream buffers and the merge tree in Verilator, one entry at a time
+MERGE_BUILD := $(CHECKS_BUILD)/merge_latency
+MERGE_SOURCES := rtl/blm_pkg.sv models/fakeregfile_128x64.sv rtl/blm_sram_list.sv \
+  rtl/blm_stream_buffer.sv rtl/blm_merge_node.sv
+MERGE_BENCH := tb/blm_merge_latency_tb.sv
+MERGE_ADDED := $(MERGE_BUILD)/added_stages
+
+define merge_latency_build
+	@mkdir -p $(@D)
+	verilator --binary --timing --assert -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint \
+	  -Wno-style --timescale 1ns/1ps --top-module blm_merge_latency_tb -Mdir $(@D) -o Vbench \
+	  $^ > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+endef
+
+$(MERGE_BUILD)/rtl/Vbench: $(MERGE_SOURCES) rtl/blm_merge_tree.sv $(MERGE_BENCH)
+	$(merge_latency_build)
+
+# the negative copy: three nodes behind the root take the path one cycle over the limit
+$(MERGE_ADDED)/blm_merge_tree.sv: rtl/blm_merge_tree.sv scripts/merge_latency/added_stages.sed
+	@mkdir -p $(@D)
+	sed -f scripts/merge_latency/added_stages.sed $< > $@
+	@for line in 'ADDED_STAGES = 3' '(stage_valid\[0\])' '(stage\[0\])' '(stage_pop\[0\])'; do \
+	  grep -q "$$line" $@ || { echo "merge latency: the added stages do not apply to $<"; rm -f $@; exit 1; }; \
+	done
+
+$(MERGE_ADDED)/Vbench: $(MERGE_SOURCES) $(MERGE_ADDED)/blm_merge_tree.sv $(MERGE_BENCH)
+	$(merge_latency_build)
+
+# passes only when the RTL passes and the copy with added stages fails on the latency
+check-merge-latency: $(MERGE_BUILD)/rtl/Vbench
+	@timeout 60 ./$< > $(MERGE_BUILD)/rtl/run.log 2>&1; status=$$?; \
+	grep -E '^(level|FIGURE|BENCH)' $(MERGE_BUILD)/rtl/run.log; \
+	last=$$(grep -v '^- ' $(MERGE_BUILD)/rtl/run.log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(MERGE_BUILD)/rtl/run.log \
+	  && grep -q '^FIGURE merge_latency_cycles' $(MERGE_BUILD)/rtl/run.log; then \
+	  echo "merge latency: RTL pass"; else echo "merge latency: RTL FAIL (exit $$status)"; status=1; fi; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-merge-latency-negative || status=1; \
+	exit $$status
+
+check-merge-latency-negative: $(MERGE_ADDED)/Vbench
+	@timeout 60 ./$< > $(MERGE_ADDED)/run.log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|BENCH)' $(MERGE_ADDED)/run.log | sed 's/^/added stages: /'; \
+	if [ $$status -ne 0 ] && [ "$$(grep -c 'BENCH FAIL' $(MERGE_ADDED)/run.log)" -eq 1 ] \
+	  && grep -q 'BENCH FAIL.*merge latency' $(MERGE_ADDED)/run.log; then \
+	  echo "merge latency: added stages fail as required"; \
+	else echo "merge latency: added stages did not fail on the latency (exit $$status)"; exit 1; fi
