@@ -73,4 +73,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+# the tree's upper nets, with its spacing rule, where the detailed router lays them (run r07)
+export CLK_TRUNK_LAYERS = M6-M7
 export PDN_TOP_LAYERS = M8 M9

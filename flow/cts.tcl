@@ -99,6 +99,7 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_bu
   -apply_ndr $::env(CTS_APPLY_NDR) \
   {*}$cts_tool_options
 report_cts -out_file $reports/cts_tree.rpt
+utl::info FLW 978 "[hold_clock_trunks $::env(CLK_TRUNK_LAYERS)] clock trunk nets on $::env(CLK_TRUNK_LAYERS)"
 estimate_parasitics -placement
 
 # macro clock branches

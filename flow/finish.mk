@@ -22,7 +22,10 @@ $(LAYOUT)/route_global.odb: $(LAYOUT)/cts.odb flow/route.tcl $(STAGE_SETTINGS)
 $(LAYOUT)/route_detailed.odb: $(LAYOUT)/route_global.odb flow/route.tcl $(STAGE_SETTINGS)
 	ROUTE_STEP=detailed $(LAYOUT_TOOL) -log $(LAYOUT)/route_detailed.log flow/route.tcl
 
-$(LAYOUT)/final.odb: $(LAYOUT)/route_detailed.odb flow/finish.tcl $(STAGE_SETTINGS)
+$(LAYOUT)/route_eco.odb: $(LAYOUT)/route_detailed.odb flow/eco.tcl $(STAGE_SETTINGS)
+	$(LAYOUT_TOOL) -log $(LAYOUT)/route_eco.log flow/eco.tcl
+
+$(LAYOUT)/final.odb: $(LAYOUT)/route_eco.odb flow/finish.tcl $(STAGE_SETTINGS)
 	$(LAYOUT_TOOL) -log $(LAYOUT)/final.log flow/finish.tcl
 
 $(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/gds.py

@@ -10,7 +10,7 @@ foreach lib [concat $kit(libs_ss) $kit(libs_ff) $kit(macro_libs)] {
   read_liberty $lib
 }
 
-read_db $::env(LAYOUT_DIR)/route_detailed.odb
+read_db $::env(LAYOUT_DIR)/route_eco.odb
 define_stage_scenes
 source $::env(SET_RC_TCL)
 

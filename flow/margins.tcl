@@ -18,12 +18,17 @@ set cts_hold_margin 15
 # routed wires and extraction move setup by about 1% of the period from the global routes
 set groute_setup_margin 10
 
-# hold moves about as much at the fast corner, where routed wires shorten or lengthen early paths
-set groute_hold_margin 10
+# hold at the fast corner fell 6 ps from the global routes to the routed block (run r07), and
+# flat timing at the top reads 4 to 6 ps worse than the block alone
+set groute_hold_margin 15
 
 # the routed block closes at zero, with no margin of its own
 set route_setup_margin 0
 set route_hold_margin 0
+
+# a repair on the routed block, only where routing left a miss
+set eco_setup_margin 0
+set eco_hold_margin 0
 
 # the finished block, fillers in, is held to the same
 set final_setup_margin 0

@@ -24,10 +24,80 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 source $::env(FLOW_HOOKS)/stages.tcl
+utl::info FLW 988 "[hold_clock_trunks $::env(CLK_TRUNK_LAYERS)] clock trunk nets on $::env(CLK_TRUNK_LAYERS)"
 
 set block [ord::get_db_block]
 set reports $::env(LAYOUT_DIR)/reports
 file mkdir $reports
+
+# no routing along the die's margin
+# wires along the strip between the rows and the die's edge have no neighbours, so extraction
+# reads them at half the capacitance of the layer's value, and estimates of the port paths that
+# use them come out far too slow (run r07); the strips are blocked for the layers that run along
+# them, with a gap at each pin for its access and a layer spacing clear of the rows
+proc margin_blockages { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr { round(0.3 * $dbu) }]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set tech [ord::get_db_tech]
+  set low [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+
+  # pin spans along each edge
+  foreach edge {bottom top left right} {
+    set pins($edge) {}
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if { [$box yMin] <= [$die yMin] } {
+        lappend pins(bottom) [list [expr { [$box xMin] - $gap }] [expr { [$box xMax] + $gap }]]
+      } elseif { [$box yMax] >= [$die yMax] } {
+        lappend pins(top) [list [expr { [$box xMin] - $gap }] [expr { [$box xMax] + $gap }]]
+      } elseif { [$box xMin] <= [$die xMin] } {
+        lappend pins(left) [list [expr { [$box yMin] - $gap }] [expr { [$box yMax] + $gap }]]
+      } elseif { [$box xMax] >= [$die xMax] } {
+        lappend pins(right) [list [expr { [$box yMin] - $gap }] [expr { [$box yMax] + $gap }]]
+      }
+    }
+  }
+
+  set count 0
+  foreach layer [$tech getLayers] {
+    if { [$layer getType] != "ROUTING" || [$layer getRoutingLevel] < $low || [$layer getRoutingLevel] > $high } {
+      continue
+    }
+    set clear [$layer getSpacing]
+    if { [$layer getDirection] == "HORIZONTAL" } {
+      set strips [list bottom [list [$die yMin] [expr { [$core yMin] - $clear }]] \
+                       top [list [expr { [$core yMax] + $clear }] [$die yMax]]]
+      set along [list [$die xMin] [$die xMax]]
+    } else {
+      set strips [list left [list [$die xMin] [expr { [$core xMin] - $clear }]] \
+                       right [list [expr { [$core xMax] + $clear }] [$die xMax]]]
+      set along [list [$die yMin] [$die yMax]]
+    }
+    foreach {edge across} $strips {
+      lassign $across across_low across_high
+      set from [lindex $along 0]
+      foreach span [concat [lsort -integer -index 0 $pins($edge)] [list [list [lindex $along 1] [lindex $along 1]]]] {
+        lassign $span span_low span_high
+        if { $span_low > $from } {
+          if { $edge in {bottom top} } {
+            odb::dbObstruction_create $block $layer $from $across_low $span_low $across_high
+          } else {
+            odb::dbObstruction_create $block $layer $across_low $from $across_high $span_low
+          }
+          incr count
+        }
+        set from [expr { max($from, $span_high) }]
+      }
+    }
+  }
+  return $count
+}
 
 # global routes, no overflow allowed
 proc route_globally { } {
@@ -37,6 +107,9 @@ proc route_globally { } {
 
 # constraints after the wire estimate: each port counts from the register nearest the mean
 # arrival, and that register must be chosen on wire delays, as sign-off chooses it
+if { $step == "global" } {
+  utl::info FLW 984 "[margin_blockages] routing blockages along the die's margin"
+}
 route_globally
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
@@ -124,6 +197,19 @@ if { $step == "global" } {
   foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
   }
+
+  # margin blockages off the finished block, so that its abstract shows none
+  set core [$block getCoreArea]
+  set margins 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box xMax] <= [$core xMin] || [$box xMin] >= [$core xMax] ||
+         [$box yMax] <= [$core yMin] || [$box yMin] >= [$core yMax] } {
+      odb::dbObstruction_destroy $obstruction
+      incr margins
+    }
+  }
+  utl::info FLW 989 "$margins margin blockages removed after detailed routing"
   utl::info FLW 987 "router violations left: [detailed_route_num_drvs]"
   check_antennas -report_file $reports/route_detailed_antennas.rpt
   global_connect

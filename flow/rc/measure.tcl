@@ -13,6 +13,8 @@ foreach table $::env(RC_TABLES) {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FLOW_HOOKS)/stages.tcl
+hold_clock_trunks $::env(CLK_TRUNK_LAYERS)
 
 set out $::env(RC_OUT)
 set mode $::env(RC_PARASITICS)
@@ -53,7 +55,17 @@ if {$mode eq "extracted"} {
                   -group_path_count $::env(RC_PATHS) -endpoint_path_count 1] {
     lappend ends [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
-  set ends [lrange [lsort -real -index 0 $ends] 0 [expr {$::env(RC_PATHS) - 1}]]
+  # an endpoint can head one path in each group (a crossing's max delay and its own clock)
+  set seen {}
+  set unique {}
+  foreach end [lsort -real -index 0 $ends] {
+    if { [dict exists $seen [lindex $end 1]] } {
+      continue
+    }
+    dict set seen [lindex $end 1] 1
+    lappend unique $end
+  }
+  set ends [lrange $unique 0 [expr {$::env(RC_PATHS) - 1}]]
   set stream [open $endpoints_file w]
   foreach end $ends {
     puts $stream [lindex $end 1]
@@ -72,9 +84,15 @@ foreach name $names {
   if {$pin eq "NULL" || $pin eq ""} {
     error "endpoint $name not found"
   }
-  set path [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $path] != 1} {
+  set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
     error "no setup path to $name"
+  }
+  set path [lindex $paths 0]
+  foreach other $paths {
+    if {[get_property $other slack] < [get_property $path slack]} {
+      set path $other
+    }
   }
   puts $stream "$name,[get_property $path arrival],[get_property $path slack]"
 }

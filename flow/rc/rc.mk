@@ -5,14 +5,11 @@ RC_PATHS ?= 200
 RC_LIMIT ?= 5
 RC_TABLE ?= flow/rc/layer_rc.tcl
 RC_EXTRACT_ARGS ?=
-# the estimate reads about 4% late against extraction on this block; the table leans the
-# other way by as much as the 5% per layer allows (run r05)
-RC_SCALE ?= 0.96 0.955
 
 RC_MEASURE = RC_DATABASE=$(abspath $(RC_DATABASE)) RC_RULES=$(RC_RULES) RC_PATHS=$(RC_PATHS) \
   RC_EXTRACT_ARGS="$(RC_EXTRACT_ARGS)" RC_OUT=$(abspath $(RC)/$(1))
 
-.PHONY: rc-fit rc-check rc-database
+.PHONY: rc-fit rc-check rc-table rc-database
 
 rc-database:
 	@test -n "$(RC_DATABASE)" || { echo "rc: set RC_DATABASE to a routed database"; exit 1; }
@@ -25,8 +22,12 @@ rc-fit: rc-database
 	  $(LAYOUT_TOOL) -log $(RC)/fit/extracted.log flow/rc/measure.tcl
 	$(call RC_MEASURE,fit) RC_PARASITICS=estimated RC_TABLES="$(SET_RC_TCL)" \
 	  $(LAYOUT_TOOL) -log $(RC)/fit/estimated.log flow/rc/measure.tcl
-	python3 flow/rc/fit.py --measure $(RC)/fit --database $(RC_DATABASE) --scale $(RC_SCALE) \
-	  --out flow/rc/layer_rc.tcl
+	python3 flow/rc/fit.py --measure $(RC)/fit --database $(RC_DATABASE) --out $(RC)/fit/layer_rc.tcl
+
+# a new baseline table: the fit of the last rc-fit, for the flow to use from then on
+rc-table:
+	@test -f $(RC)/fit/layer_rc.tcl || { echo "rc: run rc-fit first"; exit 1; }
+	cp $(RC)/fit/layer_rc.tcl flow/rc/layer_rc.tcl
 
 rc-check: rc-database
 	@rm -rf $(RC)/check && mkdir -p $(RC)/check
