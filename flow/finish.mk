@@ -69,7 +69,9 @@ $(VIEWS)/blm_%.lib $(VIEWS)/blm_%.spef: $(LAYOUT)/final.odb flow/views.tcl $(VIE
 # sign-off from a clean build folder: every stage to GDS and views, then sign-off and the
 # project's own checks; every step runs and is reported, and the target fails if any failed
 SIGNOFF_DATABASE = $(LAYOUT)/final.odb
-SIGNOFF_STEPS = "signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/blm" \
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS = "signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/blm" \
   "$(MAKE) --no-print-directory checks" \
   "$(MAKE) --no-print-directory rc-fit RC_DATABASE=$(SIGNOFF_DATABASE)" \
   "$(MAKE) --no-print-directory rc-check RC_DATABASE=$(SIGNOFF_DATABASE)"
