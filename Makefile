@@ -13,6 +13,7 @@ include flow/layout.mk
 include flow/finish.mk
 include flow/rc/rc.mk
 include scripts/checks.mk
+include scripts/abstract/abstract.mk
 
 .PHONY: help ci-signoff equiv-place early ci signoff picture
 

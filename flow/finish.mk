@@ -73,6 +73,8 @@ SIGNOFF_DATABASE = $(LAYOUT)/final.odb
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = "signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/blm" \
   "$(MAKE) --no-print-directory checks" \
+  "$(MAKE) --no-print-directory check-floorplan" \
+  "$(MAKE) --no-print-directory check-abstract" \
   "$(MAKE) --no-print-directory rc-fit RC_DATABASE=$(SIGNOFF_DATABASE)" \
   "$(MAKE) --no-print-directory rc-check RC_DATABASE=$(SIGNOFF_DATABASE)"
 

@@ -5,6 +5,8 @@ RC_PATHS ?= 200
 RC_LIMIT ?= 5
 RC_TABLE ?= flow/rc/layer_rc.tcl
 RC_EXTRACT_ARGS ?=
+# run and commit that built the layout, for the fitted table's header
+RC_SOURCE ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
 
 RC_MEASURE = RC_DATABASE=$(abspath $(RC_DATABASE)) RC_RULES=$(RC_RULES) RC_PATHS=$(RC_PATHS) \
   RC_EXTRACT_ARGS="$(RC_EXTRACT_ARGS)" RC_OUT=$(abspath $(RC)/$(1))
@@ -22,7 +24,8 @@ rc-fit: rc-database
 	  $(LAYOUT_TOOL) -log $(RC)/fit/extracted.log flow/rc/measure.tcl
 	$(call RC_MEASURE,fit) RC_PARASITICS=estimated RC_TABLES="$(SET_RC_TCL)" \
 	  $(LAYOUT_TOOL) -log $(RC)/fit/estimated.log flow/rc/measure.tcl
-	python3 flow/rc/fit.py --measure $(RC)/fit --database $(RC_DATABASE) --out $(RC)/fit/layer_rc.tcl
+	python3 flow/rc/fit.py --measure $(RC)/fit --database $(RC_DATABASE) --out $(RC)/fit/layer_rc.tcl \
+	  --source "$(RC_SOURCE)"
 
 # a new baseline table: the fit of the last rc-fit, for the flow to use from then on
 rc-table:
