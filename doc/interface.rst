@@ -137,13 +137,19 @@ A core reset alone has these results:
 
 A ring reset alone has these results:
 
-* The configuration registers, the commit state and the ring copy of the counters return
-  to 0. The core keeps its configuration and goes on processing tiles.
+* The configuration registers and the commit state return to 0. The core keeps its
+  configuration and goes on processing tiles.
 * A slot that enters the node at a rising ``clk_ring`` edge while the internal ring reset
   is asserted passes on unchanged. A slot addressed to the node is then unanswered, and
   the ring master retries it. From the first edge with the internal reset released, slots
   are answered as below.
-* The next status copy from the core refreshes the counters within 8 ``clk_ring`` cycles.
+* A configuration copy that the core has not taken by the second rising ``clk_core`` edge
+  after ``rst_ring_n`` falls is dropped. The core keeps the configuration it holds, and
+  jobs that waited for the copy are admitted with it, including jobs accepted after the
+  commit was answered. The commit is not repeated after the ring reset.
+* A status copy in flight is abandoned. The counters and the status bits that come from
+  the core read 0 after the ring reset until the first status copy after the internal
+  release, which arrives within 8 ``clk_ring`` cycles. The counters in the core are kept.
 
 Tile jobs
 ---------
@@ -243,6 +249,45 @@ A vertex block holds 64 vertices of 128 bits and lies at byte address
 16 bytes at offset 16i. The block assumes that vertex blocks do not change between two
 configuration copies. Every copy empties the vertex cache, so data written before a copy is
 read afresh after it.
+
+Vertex cache
+------------
+
+The block keeps up to 16 vertex blocks in a cache of 16 entries. Primitives are looked up in
+output order. A primitive whose block is in the cache, or is being read into it, is a hit.
+Any other primitive is a miss, and its block is read with one fill into an entry chosen by
+the rules below. A block read with an error response is never found by a later lookup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Effect on the entries
+   * - core reset
+     - Every entry is emptied, and the search starts at the first entry.
+   * - configuration copy
+     - Every entry is emptied. The search position is kept.
+   * - miss
+     - The search takes the first entry, in circular order from the search position, that
+       is not in use, and moves the search position to the entry after it.
+   * - hit
+     - No change. A hit does not protect its block from replacement.
+
+An entry is in use while its fill is outstanding, and from the lookup of a primitive in it
+until the cycle after that primitive's three vertices have been read. At most 18 primitives
+hold entries in this way. An entry is therefore free at a miss if its last primitive was looked up before the
+last time that no tile was admitted, or more than 18 primitives earlier. While ``tri_ready``
+is held high, it is also free if at least six other misses came between.
+
+When every entry is free at its turn, the replacement is first in, first out: the block
+replaced is the one read 16 misses earlier. Two results follow that fix the number of fills:
+
+* The first 16 misses after a core reset or a configuration copy take the 16 entries in
+  turn, all empty. Between two copies, a stream that uses at most 16 vertex blocks, none of
+  them read with an error response, reads each block once whatever the timing.
+* With ``tri_ready`` held high, a stream that cycles through 17 vertex blocks from a copy
+  misses on every primitive.
 
 Output order
 ------------
@@ -437,9 +482,33 @@ bits and the counters come from the latest status copy, which is at most 8 ``clk
 cycles old. The counters are reset with the core domain, and their ring copy with the ring
 domain.
 
-The counts of tiles, primitives, sequence errors and list errors are exact. Hits plus misses
-equals the number of primitives looked up, but the split, the number of fills with an error
-and the conflict cycles depend on timing.
+The counts of tiles, primitives, sequence errors, list errors and conflict cycles are exact.
+Hits plus misses equals the number of primitives looked up, and misses equal fills. The split
+follows the replacement rules under Vertex cache, and depends on timing only where an entry
+in use is passed over. The number of fills with an error response depends on timing.
+
+The conflict count grows by the cycles that each primitive's vertex reads lose to bank
+conflicts among themselves. Vertex v is in bank ``v mod 8``, equal indices are one read, and
+a bank reads one index a cycle, so the count depends only on the three indices:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Vertex indices of a primitive
+     - Count
+     - Examples
+   * - in three different banks, or equal where they share a bank
+     - 0
+     - (1, 2, 3), (7, 7, 7)
+   * - two different indices in one bank
+     - 1
+     - (3, 11, 5), (4, 4, 12), (2, 10, 2)
+   * - three different indices in one bank
+     - 2
+     - (5, 13, 21)
+
+A fill write that delays a read adds nothing, nor does an end-of-tile transfer.
 
 Configuration
 -------------
@@ -460,7 +529,7 @@ While ``COPY_BUSY`` is 1, a write to ``CONTROL`` with ``COMMIT`` or ``FLUSH`` se
 answered: its slot passes on unchanged and has no effect, and the ring master retries it.
 Writes to the staging registers are answered and take effect at any time, and are copied by
 the next commit. Each answered commit is therefore taken whole, and applies to every job
-accepted after its answer.
+accepted after its answer, unless a ring reset drops it as given under Clocks and resets.
 
 After a reset of the core domain alone, the ring domain repeats the copy of the last
 answered commit, if there was one since the last ring reset. Until a copy has been taken
@@ -508,5 +577,5 @@ Where requests meet
    * - Core reset during a configuration copy
      - The copy is repeated after the reset.
    * - Ring reset during a configuration copy
-     - The core takes the copy if it has already seen the request, or not at all; it never
-       takes a mixture. ``COPY_BUSY`` reads 0 after the ring reset.
+     - Taken whole or dropped, as given under Clocks and resets, never a mixture.
+       ``COPY_BUSY`` reads 0 after the ring reset.
