@@ -71,7 +71,8 @@
       "+test=reset_min",
       "+test=sweep +reset=core",
       "+test=sweep +reset=ring",
-      "+test=sweep +reset=both"
+      "+test=sweep +reset=both",
+      "+test=cache"
     ]
   },
   "spec": "doc/specification.rst",

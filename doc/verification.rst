@@ -35,44 +35,68 @@ Runs
        sequence errors, back-to-back short tiles, over 2\ :sup:`16` tiles
    * - ``reset_core``, ``reset_ring``, ``reset_min``
      - each reset alone in mid-traffic, the first access after each reset, both resets at
-       their minimum length alone and together, test mode after a ring reset
+       their minimum length alone and together, test mode after a ring reset; in
+       ``reset_ring`` also a commit held behind a tile that ``tri_ready`` holds until three
+       core cycles into a ring reset, which drops the copy, and the waiting job run with the
+       old configuration
    * - ``sweep`` (core, ring, both)
      - a reset started in each cycle of the configuration and status handshakes
+   * - ``cache``
+     - with ``tri_ready`` held high: 16 vertex blocks cycled from reset, a 17th block that
+       replaces the first block read although that block was used last, 17 blocks cycled
+       after a ``FLUSH``, and the bank conflict patterns of three indices on cached blocks
 
-All eleven runs pass in Verilator and in the four-state simulator (``make bench``,
-``make bench-sim``). ``make xcheck`` runs a short four-state simulation from a random start
-with the clock gates closed, and checks that no control output is unknown after reset; it
-was seen to fail on a copy with an output register left without reset.
+Every run checks the counters of tiles, primitives, sequence errors, list errors and conflict
+cycles exactly, and hits plus misses against the primitives. A pass of a case may also give
+its number of fills, which the bench counts at the AXI port. The model derives it from the
+replacement rules of the Interface chapter, and the generator refuses a pass where those
+rules leave it to timing. Every pass of ``cache`` gives one, and so that run also checks the
+miss counter.
+
+All twelve runs pass in Verilator and in the four-state simulator (``make bench``,
+``make bench-sim``). In Verilator they took 4.3 s and 6.1 s together in two runs of
+``make bench``, against a budget of 40 s. ``make xcheck`` runs a short
+four-state simulation from a random start with the clock gates closed, and checks that no
+control output is unknown after reset. It was seen to fail on a copy with an output register
+left without reset.
 
 Coverage and mutants
 --------------------
 
-Run with the sign-off command (``--only coverage,mutants``) on the frozen RTL: 100% of lines
-and of branches, 27 of 30 mutants over all modules and 19 of 20 in control logic caught.
-The survivors change nothing that the Interface chapter specifies:
+Run with the sign-off command (``--only bench,coverage,mutants``, run folder
+``build/signoff/h1_mut``) on the frozen RTL with the twelve runs: 100% of lines (767) and of
+branches (339), 30 of 30 mutants over all modules and 20 of 20 in control logic caught, with
+one more control mutant proved equivalent. No mutant survives.
+
+The earlier whole run (``build/signoff/full2``, eleven runs) left four survivors, because the
+interface then left the replacement order and the conflict count to timing and allowed a
+core to take a copy during a ring reset. Each now fails a run, which was repeated from its
+command file in ``build/signoff/h1_mut``:
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 40 15 35
 
    * - Mutant
      - Change
-     - Why no port check catches it
+     - Run
+     - Failure
    * - 13
      - the core never sees the ring reset
-     - the core may then take a copy whose request it had seen, an outcome the interface
-       allows
+     - ``reset_ring``
+     - the job behind the dropped copy runs with the new ``VERTEX_BASE``
    * - 14
-     - cache replacement order
-     - changes only the split of hits and misses and the timing
+     - the search position never reaches the last cache entry
+     - ``cache``
+     - 64 fills for 16 blocks cycled, 16 expected
    * - 21
      - cache entry 0 never replaced
-     - as 14; the number of entries is not specified at the ports
+     - ``cache``
+     - 64 fills for 16 blocks cycled, 16 expected
    * - 102
-     - conflict counter over-counts one pattern
-     - the interface leaves the conflict count timing-dependent
-
-They stay listed here until the interface specifies the replacement order and an exact
-conflict count, which a test could then hold.
+     - conflict counter counts a second cycle for indices such as (2, 10, 2)
+     - ``cache``
+     - conflict counter 126, 99 expected
 
 Own checks
 ----------

@@ -16,6 +16,8 @@ BLOCK_ENTRIES = 32
 BLOCK_BEATS = 16
 VERTEX_BLOCK_BEATS = 64
 START_EMPTY = 0x3FFF
+BANKS = 8
+VCACHE_TAGS = 16
 
 KIND_PRIMITIVE = 0
 KIND_LINK = 1
@@ -27,6 +29,15 @@ COUNT_TILES = 0
 COUNT_PRIMITIVES = 1
 COUNT_SEQ_ERRORS = 2
 COUNT_LIST_ERRORS = 3
+COUNT_CONFLICTS = 7
+
+# primitives between tag lookup and vertex read, which keep their cache entry in use
+IN_USE_LIMIT = 18
+
+# misses after which the entry of an earlier primitive is free again, with triangle setup ready:
+# each miss waits for the previous fill request to be issued, at most two fills are
+# outstanding, and each fill takes 64 beats
+FREE_AFTER_MISSES = 6
 
 # a runaway LINK chain is a broken case, not a design fault
 MAX_LIST_BLOCKS = 4096
@@ -163,6 +174,85 @@ def merge_tree(lists):
     return merge(middle[0], middle[1])
 
 
+# vertex cache and banks
+
+def conflict_cycles(vertices):
+    """Conflict cycles of one primitive: the different indices in its fullest bank, less one."""
+    indices = {}
+    for vertex in vertices:
+        indices.setdefault(vertex % BANKS, set()).add(vertex)
+    return max(len(bank) for bank in indices.values()) - 1
+
+
+class VertexCache:
+    """Cache tags in lookup order: first in, first out over VCACHE_TAGS entries.
+
+    A miss takes the entry after the one the previous miss took. The block passes over an
+    entry that is still in use, which depends on timing, so each miss also tells whether the
+    entry it takes was certainly free. That holds for an entry not taken since the last flush,
+    one last used in an earlier pass, and one whose last use is more than IN_USE_LIMIT lookups
+    or at least FREE_AFTER_MISSES misses back, given triangle setup always ready.
+    """
+
+    def __init__(self):
+        self.pointer = 0
+        self.lookups = 0
+        self.misses = 0
+        self.flush()
+
+    def flush(self):
+        self.handles = [None] * VCACHE_TAGS
+        self.last_use = [None] * VCACHE_TAGS
+
+    def new_pass(self):
+        self.last_use = [None] * VCACHE_TAGS
+
+    def lookup(self, handle, fill_error):
+        """Returns (hit, exact) for one primitive."""
+        exact = not fill_error
+        self.lookups += 1
+        if not fill_error and handle in self.handles:
+            entry = self.handles.index(handle)
+            self.last_use[entry] = (self.lookups, self.misses)
+            return True, exact
+        entry = self.pointer
+        if self.last_use[entry] is not None:
+            lookup, misses = self.last_use[entry]
+            exact &= (self.lookups - lookup > IN_USE_LIMIT
+                      or self.misses - misses >= FREE_AFTER_MISSES)
+        self.misses += 1
+        self.handles[entry] = None if fill_error else handle
+        self.last_use[entry] = (self.lookups, self.misses)
+        self.pointer = (entry + 1) % VCACHE_TAGS
+        return False, exact
+
+
+def run_cache(case, results):
+    """Fills and hits of each pass, run from a core reset in pass order.
+
+    A pass with "flush" starts with a configuration copy, and its "repeat" runs its jobs that
+    many times. Each pass gives (fills, hits, exact); exact is False where the fill count
+    depends on timing.
+    """
+    cache = VertexCache()
+    counts = []
+    for case_pass, jobs in zip(case["passes"], results):
+        if case_pass.get("flush"):
+            cache.flush()
+        cache.new_pass()
+        fills = hits = 0
+        exact = True
+        for _ in range(case_pass.get("repeat", 1)):
+            for _, _, lookups in jobs:
+                for handle, fill_error in lookups:
+                    hit, certain = cache.lookup(handle, fill_error)
+                    hits += int(hit)
+                    fills += int(not hit)
+                    exact &= certain
+        counts.append((fills, hits, exact))
+    return counts
+
+
 # tiles
 
 def vertex_block_beat(vertex_base, handle):
@@ -170,7 +260,7 @@ def vertex_block_beat(vertex_base, handle):
 
 
 def run_tile(memory, config, job):
-    """Expected transfers of one job and its exact counter increments."""
+    """Expected transfers of one job, its exact counter increments and its cache lookups."""
     tile_x, tile_y, starts, level0_empty = job_fields(job)
     lists = []
     list_errors = 0
@@ -187,7 +277,9 @@ def run_tile(memory, config, job):
         list_errors += int(error)
 
     transfers = []
+    lookups = []
     seq_errors = 0
+    conflicts = 0
     previous = None
     for primitive in merge_tree(lists):
         seq_error = int(previous is not None and primitive["seq"] <= previous)
@@ -195,6 +287,8 @@ def run_tile(memory, config, job):
         seq_errors += seq_error
         base = vertex_block_beat(config["vertex_base"], primitive["handle"])
         fill_error = int(any(base + beat in memory.errors for beat in range(VERTEX_BLOCK_BEATS)))
+        lookups.append((primitive["handle"], bool(fill_error)))
+        conflicts += conflict_cycles(primitive["vertices"])
         if fill_error:
             position = (0, 0, 0)
         else:
@@ -209,15 +303,17 @@ def run_tile(memory, config, job):
         COUNT_PRIMITIVES: len(transfers) - 1,
         COUNT_SEQ_ERRORS: seq_errors,
         COUNT_LIST_ERRORS: list_errors,
+        COUNT_CONFLICTS: conflicts,
     }
-    return transfers, counts
+    return transfers, counts, lookups
 
 
 def run_case(case):
     """Run every pass of a case in order.
 
     A pass may change the configuration, write memory and add error responses before its
-    jobs run. The result holds, for each pass, the transfers and counts of each job.
+    jobs run. The result holds, for each pass, the transfers, counts and cache lookups of
+    each job.
     """
     memory = Memory()
     config = {"level_base": [0] * LEVELS, "vertex_base": 0}
@@ -243,9 +339,10 @@ def run_case(case):
 
 
 def total_counts(results):
-    totals = {COUNT_TILES: 0, COUNT_PRIMITIVES: 0, COUNT_SEQ_ERRORS: 0, COUNT_LIST_ERRORS: 0}
+    totals = {COUNT_TILES: 0, COUNT_PRIMITIVES: 0, COUNT_SEQ_ERRORS: 0, COUNT_LIST_ERRORS: 0,
+              COUNT_CONFLICTS: 0}
     for jobs in results:
-        for _, counts in jobs:
+        for _, counts, _ in jobs:
             for key, value in counts.items():
                 totals[key] += value
     return totals
@@ -260,15 +357,18 @@ def main():
         case = json.load(stream, object_hook=_hex_keys)
     results = run_case(case)
     for number, jobs in enumerate(results):
-        for job_number, (transfers, counts) in enumerate(jobs):
-            print("tile %d %d %d %d %d" % (number, job_number, counts[COUNT_PRIMITIVES],
-                                           counts[COUNT_SEQ_ERRORS], counts[COUNT_LIST_ERRORS]))
+        for job_number, (transfers, counts, _) in enumerate(jobs):
+            print("tile %d %d %d %d %d %d" % (number, job_number, counts[COUNT_PRIMITIVES],
+                                              counts[COUNT_SEQ_ERRORS], counts[COUNT_LIST_ERRORS],
+                                              counts[COUNT_CONFLICTS]))
             for transfer in transfers:
                 print("exp %0112x" % transfer)
+    for number, (fills, hits, exact) in enumerate(run_cache(case, results)):
+        print("fills %d %d hits %d%s" % (number, fills, hits, "" if exact else " (timing)"))
     totals = total_counts(results)
-    print("count tiles %d primitives %d seq_errors %d list_errors %d" % (
+    print("count tiles %d primitives %d seq_errors %d list_errors %d conflicts %d" % (
         totals[COUNT_TILES], totals[COUNT_PRIMITIVES], totals[COUNT_SEQ_ERRORS],
-        totals[COUNT_LIST_ERRORS]))
+        totals[COUNT_LIST_ERRORS], totals[COUNT_CONFLICTS]))
     return 0
 
 

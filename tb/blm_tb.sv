@@ -161,7 +161,13 @@ module blm_tb;
   int job_primitives [$];
   int job_seq_errors [$];
   int job_list_errors [$];
+  int job_conflicts [$];
   logic [TRI_BITS-1:0] expected [$];
+
+  // the miss counter is checked when every pass of the case gives its fill count, and the
+  // core has not been reset since the start
+  bit misses_known = 1'b0;
+  logic [31:0] misses_expected = 0;
 
   // memory image seen by the L2
   logic [127:0] memory [logic [35:0]];
@@ -176,6 +182,7 @@ module blm_tb;
   int job_gap = 3;
   int tile_gap = 0;
   int tri_stall = 0;
+  bit tri_hold = 1'b0;
 
   task automatic load_case(input string path);
     int fd;
@@ -185,6 +192,7 @@ module blm_tb;
     int value0;
     int value1;
     int value2;
+    int value3;
     string line;
     string word;
     string name;
@@ -264,11 +272,12 @@ module blm_tb;
         job_transfers.push_back(0);
         pass_job_count[current]++;
       end else if (word == "tile") begin
-        items = $sscanf(line, "tile %d %d %d", value0, value1, value2);
-        if (items != 3) fail($sformatf("%s: bad line %s", path, line));
+        items = $sscanf(line, "tile %d %d %d %d", value0, value1, value2, value3);
+        if (items != 4) fail($sformatf("%s: bad line %s", path, line));
         job_primitives.push_back(value0);
         job_seq_errors.push_back(value1);
         job_list_errors.push_back(value2);
+        job_conflicts.push_back(value3);
       end else if (word == "exp") begin
         items = $sscanf(line, "exp %h", wide);
         if (items != 1 || job_word.size() == 0) fail($sformatf("%s: bad line %s", path, line));
@@ -283,6 +292,8 @@ module blm_tb;
     $fclose(fd);
     if (!complete) fail($sformatf("%s ends early", path));
     if (job_primitives.size() != job_word.size()) fail($sformatf("%s: job without counts", path));
+    misses_known = 1'b1;
+    foreach (pass_fills[i]) if (pass_fills[i] < 0) misses_known = 1'b0;
     $display("loaded %s: %0d passes, %0d jobs, %0d transfers", path, pass_first_job.size(),
              job_word.size(), expected.size());
   endtask
@@ -373,6 +384,7 @@ module blm_tb;
   logic [31:0] count_primitives = 0;
   logic [31:0] count_seq_errors = 0;
   logic [31:0] count_list_errors = 0;
+  logic [31:0] count_conflicts = 0;
   bit in_reset_core = 1'b0;
   bit tri_pending = 1'b0;
   logic [TRI_BITS-1:0] tri_held;
@@ -484,6 +496,7 @@ module blm_tb;
     count_primitives += job_primitives[job];
     count_seq_errors += job_seq_errors[job];
     count_list_errors += job_list_errors[job];
+    count_conflicts += job_conflicts[job];
     tiles_seen++;
     check_pointer++;
     tile_position = 0;
@@ -498,6 +511,7 @@ module blm_tb;
         count_primitives = 0;
         count_seq_errors = 0;
         count_list_errors = 0;
+        count_conflicts = 0;
       end
       in_reset_core = 1'b1;
       tile_position = 0;
@@ -522,6 +536,8 @@ module blm_tb;
       // a stall holds tri_ready low from the start of its pass, so the block fills up behind it
       if (tri_stall > 0) begin
         tri_stall--;
+        tri_ready <= 1'b0;
+      end else if (tri_hold) begin
         tri_ready <= 1'b0;
       end else begin
         tri_ready <= chance(seed_driver, tri_pct);
@@ -895,13 +911,15 @@ module blm_tb;
     if (hits + misses !== count_primitives)
       fail($sformatf("hits %0d plus misses %0d is not %0d primitives", hits, misses,
                      count_primitives));
+    if (misses_known && core_resets == 1 && misses !== misses_expected)
+      fail($sformatf("%0d misses, expected %0d from the fill counts", misses, misses_expected));
+    check_register(REG_COUNTER + COUNT_CONFLICTS, count_conflicts);
     if (quiet_report) return;
     ring_read(REG_COUNTER + COUNT_FILL_ERRORS, value);
     $display("counters: tiles %0d primitives %0d seq errors %0d list errors %0d hits %0d misses %0d fill errors %0d",
              count_tiles, count_primitives, count_seq_errors, count_list_errors, hits, misses,
              value);
-    ring_read(REG_COUNTER + COUNT_CONFLICTS, value);
-    $display("counters: conflict cycles %0d", value);
+    $display("counters: conflict cycles %0d", count_conflicts);
   endtask
 
   // resets, applied between clock edges
@@ -955,11 +973,11 @@ module blm_tb;
     check_register(REG_ID, BLOCK_ID);
   endtask
 
-  // a pass that gives its fill count uses each vertex block in one tile alone, so several
-  // misses on it must share one fill
+  // a pass gives its fill count where the replacement order fixes it
   task automatic run_passes(input int first, input int last, input int limit);
     longint unsigned fills_before;
     for (int number = first; number <= last; number++) begin
+      if (pass_fills[number] > 0) misses_expected += pass_fills[number];
       start_pass(number);
       if (pass_commit[number] != 0) wait_config_valid(4000);
       fills_before = fills_accepted;
@@ -1276,6 +1294,54 @@ module blm_tb;
     off_edge();
     test_mode = 1'b0;
     check_register(REG_ID, BLOCK_ID);
+    test_dropped_copy();
+  endtask
+
+  // The tile behind which the commit waits is let go three core edges into the ring reset,
+  // about 20 edges before the ring side drops its request, so that only a core that missed
+  // the reset could still take the copy.
+  task automatic test_dropped_copy();
+    logic [31:0] status;
+    int refused;
+
+    start_pass(2);
+    wait_config_valid(4000);
+    tri_hold = 1'b1;
+    queue_pass(2);
+    wait_core(1500);
+    ring_read(REG_STATUS, status);
+    if (status[5:2] != 1 || status[STATUS_BURST] || check_pointer != record_job.size() - 1
+        || tile_position != 0)
+      fail($sformatf("STATUS 0x%03h with the held tile: not one tile admitted and idle",
+                     status[8:0]));
+
+    apply_memory(3);
+    write_config(3);
+    ring_commit(pass_commit[3], refused);
+    if (refused != 0) fail("commit behind the held tile was refused");
+    queue_pass(3);
+    wait_core(100);
+    ring_read(REG_STATUS, status);
+    if (!status[STATUS_COPY_BUSY] || !status[STATUS_JOB_WAITING])
+      fail($sformatf("STATUS 0x%03h before the ring reset: no copy pending or no job waiting",
+                     status[8:0]));
+
+    @(posedge clk_ring);
+    #0.5;
+    fork
+      ring_reset(60.0);
+      begin
+        repeat (3) @(posedge clk_core);
+        #(period_ns / 4.0);
+        tri_hold = 1'b0;
+      end
+    join
+    wait_drained(20000);
+    check_ring_cleared();
+    ring_read(REG_STATUS, status);
+    if (!status[STATUS_CONFIG_VALID])
+      fail($sformatf("STATUS 0x%03h after the dropped copy: no configuration", status[8:0]));
+    check_counters();
   endtask
 
   task automatic test_reset_min();
@@ -1410,6 +1476,7 @@ module blm_tb;
       "workload": test_workload();
       "latency": test_latency();
       "backpressure": test_plain();
+      "cache": test_plain();
       "config": test_config();
       "errors": test_errors();
       "reset_core": test_reset_core();

@@ -56,6 +56,7 @@ class Case:
 
     def new_pass(self, cfg=None, commit=0, settings=None, alt=None, regs=None, repeat=1,
                  fills=None):
+        """fills gives the pass's vertex block reads: a number, or "model" for the model's."""
         case_pass = {
             "memory": {},
             "errors": [],
@@ -196,6 +197,16 @@ class Case:
             seq += self.rng.randint(*step)
         return lists
 
+    def ordered(self, handles, levels, vertices=None, first=1):
+        """One primitive for each handle, in this order, dealt over levels in turn."""
+        lists = {level: [] for level in levels}
+        seq = first
+        for index, handle in enumerate(handles):
+            triple = vertices[index % len(vertices)] if vertices else self.vertices(True)
+            lists[levels[index % len(levels)]].append((seq, triple, handle, 0))
+            seq += self.rng.randint(1, 3)
+        return lists
+
     def vertices(self, distinct_banks):
         if distinct_banks:
             banks = self.rng.sample(range(8), 3)
@@ -215,12 +226,26 @@ class Case:
     # output
 
     def model_case(self):
-        return {"passes": [{key: case_pass[key] for key in
-                            ("config", "memory", "errors", "clear_errors", "jobs")
-                            if key in case_pass} for case_pass in self.passes]}
+        passes = []
+        for case_pass in self.passes:
+            item = {key: case_pass[key] for key in
+                    ("config", "memory", "errors", "clear_errors", "jobs", "repeat")
+                    if key in case_pass}
+            item["flush"] = case_pass["commit"] != 0
+            passes.append(item)
+        return {"passes": passes}
 
     def render(self):
         results = model.run_case(self.model_case())
+        cache = model.run_cache(self.model_case(), results)
+        for number, case_pass in enumerate(self.passes):
+            if case_pass["fills"] != "model":
+                continue
+            fills, _, exact = cache[number]
+            if not exact:
+                raise ValueError("%s pass %d: the fill count depends on timing"
+                                 % (self.name, number))
+            case_pass["fills"] = fills
         lines = [HEADER, "case %s\n" % self.name]
         for number, (case_pass, jobs) in enumerate(zip(self.passes, results)):
             lines.append("pass %d\n" % number)
@@ -242,11 +267,12 @@ class Case:
                 lines.append("err %09x\n" % beat)
             for beat in case_pass["clear_errors"]:
                 lines.append("clr %09x\n" % beat)
-            for job, (transfers, counts) in zip(case_pass["jobs"], jobs):
+            for job, (transfers, counts, _) in zip(case_pass["jobs"], jobs):
                 lines.append("job %032x\n" % job)
-                lines.append("tile %d %d %d\n" % (counts[model.COUNT_PRIMITIVES],
-                                                  counts[model.COUNT_SEQ_ERRORS],
-                                                  counts[model.COUNT_LIST_ERRORS]))
+                lines.append("tile %d %d %d %d\n" % (counts[model.COUNT_PRIMITIVES],
+                                                     counts[model.COUNT_SEQ_ERRORS],
+                                                     counts[model.COUNT_LIST_ERRORS],
+                                                     counts[model.COUNT_CONFLICTS]))
                 for transfer in transfers:
                     lines.append("exp %0112x\n" % transfer)
         lines.append("done\n")
@@ -296,7 +322,7 @@ def case_backpressure():
 
     # one vertex block for each tile, and one tile in the block at a time: every block is read
     # once however many primitives miss on it; from reset the misses pass every cache entry
-    case.new_pass(cfg, CONTROL_COMMIT, settings={"tile_gap": 20}, fills=20)
+    case.new_pass(cfg, CONTROL_COMMIT, settings={"tile_gap": 20}, fills="model")
     for index in range(20):
         case.tile(cfg, index, 12, case.spread(case.rng.randint(4, 12), case.rng.sample(range(8), 3),
                                               [0x400 + index]))
@@ -537,7 +563,7 @@ def _last_block(case, block):
             return block
 
 
-def case_reset(name, seed, tiles):
+def case_reset(name, seed, tiles, dropped_copy=False):
     case = Case(name, seed)
     cfg = area_config(0x00600000 + 0x100000 * seed, 0x00180000 + 0x10000 * seed)
     case.new_pass(cfg, CONTROL_COMMIT)
@@ -550,6 +576,60 @@ def case_reset(name, seed, tiles):
     case.new_pass(cfg2, CONTROL_COMMIT)
     for index in range(tiles // 2):
         case.random_tile(cfg2, index, 41, handles, max_primitives=90)
+    if not dropped_copy:
+        return case
+
+    # a short tile that triangle setup holds, so that a commit behind it stays pending
+    case.new_pass(cfg2, CONTROL_COMMIT)
+    case.tile(cfg2, 0, 42, case.spread(3, [0, 1], handles[:3]))
+
+    # the commit of a new VERTEX_BASE that a ring reset drops; the waiting job keeps cfg2
+    cfg3 = area_config(0x00600000 + 0x100000 * seed + 0x40, 0x001B0000 + 0x10000 * seed)
+    case.new_pass(cfg3, CONTROL_COMMIT)
+    case.current()["config"] = cfg2
+    for handle in handles[:6]:
+        case.vertex_block(cfg3["vertex_base"], handle)
+    case.tile(cfg2, 1, 42, case.spread(20, [0, 2, 4], handles[:6]))
+    return case
+
+
+def case_cache():
+    case = Case("cache", 6)
+    cfg = area_config(0x00C00000, 0x00200000)
+    blocks = list(range(0x600, 0x611))
+    levels = [0, 3, 5, 6]
+
+    # 16 blocks cycled from reset: each is read once
+    case.new_pass(cfg, CONTROL_COMMIT, fills="model")
+    for round_index in range(2):
+        case.tile(cfg, round_index, 50, case.ordered(blocks[:16] * 2, levels))
+
+    # the same blocks in another order, ending on the first block read
+    case.new_pass(fills="model")
+    order = blocks[1:16]
+    case.rng.shuffle(order)
+    case.tile(cfg, 2, 50, case.ordered(order + [blocks[0]], levels))
+
+    # a 17th block replaces the first one read, although it was used last; then the first
+    # block replaces the second
+    case.new_pass(fills="model")
+    case.tile(cfg, 3, 50, case.ordered([blocks[16], blocks[0]] + blocks[2:16], levels))
+
+    # 17 blocks cycled after a flush: every primitive misses
+    case.new_pass(regs=[], commit=CONTROL_FLUSH, fills="model")
+    case.current()["config"] = cfg
+    for round_index in range(3):
+        case.tile(cfg, 4 + round_index, 50, case.ordered(blocks, levels))
+
+    # bank conflicts on blocks in the cache, over the patterns of three indices
+    patterns = [(1, 2, 3), (3, 11, 5), (5, 13, 21), (2, 10, 2), (4, 4, 12), (6, 14, 14),
+                (7, 7, 7), (0, 9, 8), (9, 1, 17), (16, 24, 16), (63, 55, 63), (40, 41, 42)]
+    case.new_pass(fills="model")
+    warm = blocks[1:]
+    for round_index in range(3):
+        case.tile(cfg, 8 + round_index, 50,
+                  case.ordered([warm[(index + round_index) % 16] for index in range(36)], levels,
+                               vertices=patterns))
     return case
 
 
@@ -575,9 +655,10 @@ CASES = [
     case_config,
     case_errors,
     lambda: case_reset("reset_core", 1, 30),
-    lambda: case_reset("reset_ring", 2, 24),
+    lambda: case_reset("reset_ring", 2, 24, dropped_copy=True),
     lambda: case_reset("reset_min", 3, 24),
     lambda: case_sweep("sweep", 0),
+    case_cache,
 ]
 
 
@@ -615,7 +696,7 @@ def self_test():
     put(0x9100, [prim(4, (9, 9, 9), 2)])
 
     job = model.job_word(1, 2, [0] * 8)
-    transfers, counts = model.run_tile(memory, cfg, job)
+    transfers, counts, _ = model.run_tile(memory, cfg, job)
     got = [(t >> 384 & model.SEQ_MASK, t >> 408 & 7, t >> 432 & 1, t >> 430 & 1)
            for t in transfers[:-1]]
     lists = [[5, 10, 12], [5, 12], [3, 4], [1], [20 * (i + 1) for i in range(31)],
@@ -637,9 +718,23 @@ def self_test():
     assert first & ((1 << 128) - 1) == 1 << 8 | 1 and first >> 256 & 0xFF == 3
 
     empty = model.job_word(127, 127, [0x3FFF] * 8, level0_empty=True)
-    transfers, counts = model.run_tile(memory, cfg, empty)
+    transfers, counts, _ = model.run_tile(memory, cfg, empty)
     assert transfers == [model.tri_word(tile_x=127, tile_y=127, end_of_tile=1)]
     assert counts[model.COUNT_TILES] == 1 and counts[model.COUNT_PRIMITIVES] == 0
+
+    # bank conflicts
+    for vertices, cycles in (((1, 2, 3), 0), ((4, 4, 12), 1), ((2, 10, 2), 1), ((3, 11, 5), 1),
+                             ((5, 13, 21), 2), ((7, 7, 7), 0)):
+        assert model.conflict_cycles(vertices) == cycles, vertices
+
+    # replacement: a hit does not refresh a block, and a flush keeps the position
+    cache = model.VertexCache()
+    assert all(cache.lookup(handle, False) == (False, True) for handle in range(16))
+    assert cache.lookup(0, False) == (True, True)
+    assert cache.lookup(16, False) == (False, False)
+    assert cache.lookup(0, False)[0] is False
+    cache.flush()
+    assert cache.lookup(1, False) == (False, True) and cache.pointer == 3
 
 
 def _reference_merge(left, right):
@@ -674,10 +769,11 @@ def main():
             continue
         with open(path, "w") as stream:
             stream.write(text)
-        print("%-14s %3d passes %4d tiles %5d primitives %3d seq errors %2d list errors" % (
-            case.name, len(case.passes), totals[model.COUNT_TILES],
-            totals[model.COUNT_PRIMITIVES], totals[model.COUNT_SEQ_ERRORS],
-            totals[model.COUNT_LIST_ERRORS]))
+        print("%-14s %3d passes %4d tiles %5d primitives %3d seq errors %2d list errors "
+              "%5d conflicts" % (
+                  case.name, len(case.passes), totals[model.COUNT_TILES],
+                  totals[model.COUNT_PRIMITIVES], totals[model.COUNT_SEQ_ERRORS],
+                  totals[model.COUNT_LIST_ERRORS], totals[model.COUNT_CONFLICTS]))
     if stale:
         print("stale: " + " ".join(stale))
         return 1
