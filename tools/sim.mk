@@ -23,7 +23,8 @@ BENCH_RUNS := \
   +test=reset_min \
   +test=sweep+reset=core \
   +test=sweep+reset=ring \
-  +test=sweep+reset=both
+  +test=sweep+reset=both \
+  +test=cache
 PERIOD_ARG := +period_ns=1.176
 POPPY_SEED ?= 1
 
