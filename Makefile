@@ -37,11 +37,14 @@ equiv-place: $(BUILD)/layout/place_global.odb
 	  $(BUILD)/kit/kit.mk $(RTL_FILES)
 	cd $$(realpath $(BUILD)/equiv/place) && $(EQUIV_RUN) job.yaml
 
-# the README's picture of the finished layout, generated from it
-picture: $(BUILD)/layout/final.odb
+# the README's picture of the finished layout
+# the DEF is checked in the recipe rather than named as a prerequisite, so that drawing a
+# finished run never restarts the flow on newer sources
+picture: flow/picture.tcl
+	@test -f $(BUILD)/layout/final.def || { echo "picture: no $(BUILD)/layout/final.def, make final first"; exit 1; }
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final IMAGE_RESOLUTION=0.5 IMAGE_FILE=$(abspath doc/images/layout.png) \
-	  openroad -exit -no_splash -threads $(THREADS) -log $(BUILD)/layout/picture.log flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(abspath doc/images/layout.png) \
+	  openroad -gui -exit -no_splash -no_settings -threads $(THREADS) -log $(BUILD)/layout/picture.log flow/picture.tcl
 
 # every CI step, counted; a step that fails does not stop the others
 CI_STEPS := ci-signoff flow-ci equiv-place early-ci check-floorplan
