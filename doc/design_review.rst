@@ -172,3 +172,84 @@ RTL and bench of commit 623e80a; "open" means the covering test or run has not b
        within their input setup slack; the hold-buffer budget is recomputed from the tree.
      - clock tree script; hold-buffer area script
      - open
+   * - C1
+     - The limits gave no functional-mode entry for the clock, reset, test and scan ports, so
+       the sign-off ``sdc`` check could not judge their drivers, loads and budgets.
+     - low
+     - The limits now carry them. The SDC was left as it was: ``BUFx2_ASAP7_75t_L`` on every
+       input, 10 fF on every output, 30% of the period for ``scan_*``.
+     - sign-off ``sdc``
+     - passes (25 of 25 items on the full2 layout, run sdc_new)
+   * - C2
+     - The global router put the clock trunks on M4 and M5 while the detailed router laid
+       them on M6 and M7, so every estimate read the tree's wire delays about 40% slow and
+       the layer RC arrival check failed on the clock paths.
+     - medium
+     - The trunk nets (those with the tree's spacing rule) are held to M6-M7 from the tree
+       onwards (``CLK_TRUNK_LAYERS``).
+     - ``make rc-check``; run record r07
+     - passes: the clock's share of the arrival difference fell from +23.7 to +2.6 ps a path
+       (trial t1)
+   * - C3
+     - Port nets ran up to 90 um along the strip between the rows and the die's edge, where
+       extraction reads half the layer capacitance; the estimate then read their paths too
+       slow for setup and too slow for hold, and routed hold fell 16.6 ps below the
+       global-route figure at the ``scan_in`` ports.
+     - medium
+     - Routing blockages along the margins for the layers that run along them, with a
+       0.3 um gap at each pin and a layer spacing clear of the rows; removed after detailed
+       routing.
+     - ``make rc-check``; stage lines; run record r07
+     - passes: margin wire 1,977 to 315 um, arrivals beyond 5% from 4 to 1, hold drop from
+       global route 3.4 ps (trial t4)
+   * - C4
+     - A routed block that misses hold by a few ps had no stage that could mend it.
+     - medium
+     - A repair stage on the routed database (``flow/eco.tcl``) that acts only on a miss, and
+       a global-route hold margin of 15 ps.
+     - stage line ``eco``
+     - passes: on trial t2, hold -1.3 to +12.6 ps with 56 hold buffers; no repair needed on
+       r07
+   * - C5
+     - The layer RC measurement stopped on an endpoint that heads a path in two groups (a
+       crossing's max delay and its own clock).
+     - low
+     - The measurement takes the endpoint's worst path.
+     - ``make rc-check``
+     - passes (trial t2 onwards)
+   * - C6
+     - The merge latency of 5 cycles had no run behind it.
+     - low
+     - A unit bench of the eight stream buffers and the merge tree measures each level with no
+       other traffic and fails above 7 cycles; a copy with three stages added behind the root
+       (8 cycles) must fail it.
+     - ``make check-merge-latency``
+     - passes: 5 cycles at every level
+   * - C7
+     - The interface left the cache replacement order to timing, so a search that never
+       reaches the last entry, or never reuses entry 0, changed only the split of hits and
+       misses and passed every port check (mutants 14 and 21).
+     - medium
+     - Interface, Vertex cache: first in, first out over 16 entries, the search position
+       reset by a core reset and kept by a copy, entries in use passed over. The fill count is
+       fixed for up to 16 blocks between copies and for a 17-block cycle with ``tri_ready``
+       high.
+     - bench run ``cache``; fill counts in ``backpressure``
+     - passes; mutants 14 and 21 caught (run h1_mut)
+   * - C8
+     - The conflict counter was described as timing-dependent, so a counter that counts one
+       pattern twice passed (mutant 102).
+     - low
+     - Each primitive adds the number of different indices in its fullest bank minus one
+       (0, 1 or 2); fill writes add nothing.
+     - every bench run checks register 0x27 exactly; ``cache`` covers each pattern
+     - passes; mutant 102 caught (run h1_mut)
+   * - C9
+     - The interface let the core take a pending copy whose request it had seen before a ring
+       reset, so a core that never sees the ring reset passed (mutant 13).
+     - medium
+     - A copy not taken by the second ``clk_core`` edge after ``rst_ring_n`` falls is dropped;
+       the core keeps its configuration and waiting jobs run with it. A status copy in flight
+       is abandoned.
+     - bench run ``reset_ring``
+     - passes; mutant 13 caught (run h1_mut)

@@ -105,5 +105,13 @@ The sign-off command covers the rest of the function. The project's own scripts 
 it does not measure: scan shift through every chain of the netlist (``make check-scan``),
 the SLVT share (``make check-vt``), the hold-buffer area (``make check-hold-area``), idle
 against full-load power of the standard cells (``make check-idle-power``), the floorplan and
-scan targets (``make check-floorplan``) and the layer RC fit (``make rc-check``). Each was
-seen to fail once on a broken input.
+scan targets (``make check-floorplan``), the layer RC fit (``make rc-check``) and the timing
+views against flat timing of the ports (``make check-abstract``). Each was seen to fail once
+on a broken input. ``make signoff`` runs all of them on the layout that it builds.
+
+The merge latency is measured by ``make check-merge-latency``, a short Verilator testbench of
+the eight stream buffers and the merge tree. One entry is sent from each level in turn while
+every other level shows END, and the cycles from its stream-buffer read to the root's output
+must not exceed 7. Every level takes 5 cycles. The check passes only when a copy of the tree
+with three stages added behind the root (8 cycles) fails the same testbench; one or two added
+stages (6 and 7 cycles) stay within the limit.
