@@ -88,3 +88,33 @@ the paths, the diagnosis and what followed.
      - 0
      - 59,733 synthesized, 70,419 placed
      - 10,572
+   * - r07 trials t1 to t4, layer RC causes
+     - ceb838a, flow towards d1ec593
+     - routed, GDS (t3: routed with 21 router violations)
+     - +200.7 (t1), +189.4 (t2), +189.8 (t4), flow's extracted figure
+     - 0
+     - +3.9 (t1), -1.5 then +12.6 after repair (t2), +10.7 (t4) at FF
+     - 0
+     - 0 router (t1, t2, t4)
+     - about 69,700 placed
+     - about 10,540
+   * - r07 clean run of d1ec593 with the t1 table
+     - ceb838a, flow 5c96d56
+     - sign-off, FAIL on record only (figures moved from r06)
+     - +187.1 (sign-off)
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0
+     - 59,733 synthesized, 69,689 placed
+     - 10,542
+   * - r08 clean run, ``make signoff``
+     - ceb838a, flow 49b2357
+     - sign-off, PASS; every own check passes
+     - +197.5 (sign-off)
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0
+     - 59,733 synthesized, 69,561 placed
+     - 10,531
