@@ -47,7 +47,7 @@ picture: flow/picture.tcl
 	  openroad -gui -exit -no_splash -no_settings -threads $(THREADS) -log $(BUILD)/layout/picture.log flow/picture.tcl
 
 # every CI step, counted; a step that fails does not stop the others
-CI_STEPS := ci-signoff flow-ci equiv-place early-ci check-floorplan
+CI_STEPS := ci-signoff check-merge-latency flow-ci equiv-place early-ci check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

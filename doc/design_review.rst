@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it. A second review of the plan added cases S1 to S6. Each row gives the case
 that failed, its severity, the fix that the specification now carries (or the reason for
-none), and the test or run that covers it. The last column says what that test has shown on the
-RTL and bench of commit 623e80a; "open" means the covering test or run has not been made.
+none), and the test or run that covers it. Rows C1 to C9 came up while the block was closed.
+The last column says what the covering test or run has shown: bench results on the frozen RTL
+(ceb838a) and its bench, layout results on run r08 unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +97,7 @@ RTL and bench of commit 623e80a; "open" means the covering test or run has not b
      - Bumps at 50 um pitch or less per rail, each feeding the M9 straps under a pad of
        16 um or more; stated in the integration notes.
      - sign-off ``ir`` on the routed block
-     - open
+     - passes: 1.81% (12.7 mV) with the bumps of the floorplan
    * - R11
      - The two-row bank field needs a core at least 170 um tall, which holds only while the
        standard cells exceed about 5,300 um\ :sup:`2`.
@@ -112,7 +113,7 @@ RTL and bench of commit 623e80a; "open" means the covering test or run has not b
      - Shared bank write-data registers ahead of the fan-out, HB cells in the hold-fix list,
        macro clocks taken from the register tree (see S6).
      - hold-buffer area script after CTS and routing
-     - open
+     - passes: hold-fix buffers 2.39% of the cell area, 48 of them in front of macro inputs
    * - R13
      - The tag count moves only about 1,500 cells over 16 to 32, so it cannot bring the block
        to 50,000 cells.
@@ -171,7 +172,7 @@ RTL and bench of commit 623e80a; "open" means the covering test or run has not b
        root, so the macros are clocked slightly earlier than the registers that drive them,
        within their input setup slack; the hold-buffer budget is recomputed from the tree.
      - clock tree script; hold-buffer area script
-     - open
+     - passes: SRAM clock pins 21 to 70 ps ahead of their registers; hold-fix buffers 2.39% of the cell area
    * - C1
      - The limits gave no functional-mode entry for the clock, reset, test and scan ports, so
        the sign-off ``sdc`` check could not judge their drivers, loads and budgets.

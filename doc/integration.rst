@@ -1,36 +1,24 @@
 Integration notes
 =================
 
-The bin list merger is delivered as a hardened block with its GDS, LEF abstract, Liberty
-timing views for the SS, TT and FF corners, the routed netlist, SPEF, and the SDC for each
-mode. It is placed once in each of the twelve shader cores.
+The bin list merger is delivered as a hardened block, placed once in each of the twelve
+shader cores. ``make views`` builds the hand-off set from the signed-off layout into
+``build/views``: the GDS, the LEF abstract, a Liberty timing view for each of the SS, TT and
+FF corners, the routed netlist, the SPEF of each corner and the SDC of each mode. None of
+them is committed. Figures below come from run r08 unless another run is named.
 
-Clocks and resets
------------------
+Outline
+-------
 
-.. list-table::
-   :header-rows: 1
+The die is 239.328 x 192.240 um, with the core 2.16 um inside each edge (235.008 x
+187.920 um). The abstract is drawn in orientation N with its origin at the lower left
+corner; the block was built and checked in that orientation only. The abstract obstructs M1
+to M9 over the whole die apart from the pins, so no chip wire may cross the block, and the
+block asks for no keep-out beyond its outline. The routing blockages along the die's margin
+that the flow uses while the block is routed are removed before the views are written.
 
-   * - Port
-     - Requirement at the boundary
-   * - ``clk_core``
-     - 850 MHz (1,176 ps), from the core's clock tree. In scan shift, 100 MHz.
-   * - ``clk_ring``
-     - 100 MHz ring clock, asynchronous to ``clk_core``. In scan shift, the same 100 MHz
-       shift clock as ``clk_core``.
-   * - ``rst_core_n``
-     - Asynchronous, active low, at least 40 ns (4 ``clk_ring`` cycles) with both clocks
-       running.
-   * - ``rst_ring_n``
-     - Active low, at least 40 ns with both clocks running.
-
-``rst_core_n`` is also the ARESETn of the block's AXI read manager. The L2 port that the
-block talks to must be reset with it, and must drop the block's outstanding bursts, because
-the block forgets them. Either reset may be applied alone at any time; the Interface chapter
-gives what each does.
-
-Ports and budgets
------------------
+Pins
+----
 
 .. list-table::
    :header-rows: 1
@@ -55,31 +43,388 @@ Ports and budgets
      - asynchronous resets
    * - Scan (``scan_*``, ``test_mode``)
      - north, M5
-     - 30% of the shift period
+     - 30% of the period, in both modes
 
 The budgets count from the mean clock arrival at the block's registers. Every output comes
 from a register and every input goes to a register, so no path runs from an input to an
 output. Each input is driven in the SDC by ``BUFx2_ASAP7_75t_L`` and each output loaded with
-10 fF.
+10 fF. In functional operation ``scan_en`` and ``test_mode`` must be held at 0.
+
+Clocks
+------
+
+The chip's tree must balance its own registers against the block's insertion delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Insertion to the registers (ps)
+     - Mean (ps)
+     - Clock-tree path in the timing view, min to max (ps)
+   * - ``clk_core``
+     - SS
+     - 14,454
+     - 255.7 to 286.1
+     - 273.6
+     - 187.0 to 281.5
+   * - ``clk_core``
+     - FF
+     - 14,454
+     - 155.2 to 178.5
+     - 167.9
+     - 115.6 to 177.0
+   * - ``clk_ring``
+     - SS
+     - 905
+     - 115.9 to 120.5
+     - 117.9
+     - 86.5 to 97.0
+   * - ``clk_ring``
+     - FF
+     - 905
+     - 65.8 to 71.6
+     - 68.6
+     - 52.6 to 61.5
+
+The register figures are the flow's own report of the finished block (message FLW-0961).
+The timing view's clock-tree paths are given at its first input slew; their minimum
+includes the SRAM clock pins, which are clocked 21 to 70 ps ahead of the registers that
+drive them. ``clk_core`` runs at 850 MHz (1,176 ps) and ``clk_ring`` at 100 MHz,
+asynchronous to it. In scan shift both ports take the same 100 MHz shift clock.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Requirement
+   * - ``rst_core_n``
+     - Asynchronous, active low, at least 40 ns (4 ``clk_ring`` cycles) with both clocks
+       running. Also the ARESETn of the block's AXI read manager.
+   * - ``rst_ring_n``
+     - Asynchronous at the pin, active low, at least 40 ns with both clocks running. Inside,
+       the ring domain's reset asserts and releases on ``clk_ring``.
+
+Either reset may be applied alone or with the other, in any order and at any time. A core
+reset alone drops every job and every transfer in flight, and the ring domain then repeats
+the last answered configuration to the core. The L2 port that the block talks to must be
+reset with ``rst_core_n`` and must drop the block's outstanding bursts, because the block
+forgets them. A ring reset alone drops a configuration copy that the core has not taken by
+its second ``clk_core`` edge, and the core keeps its configuration. The Interface chapter,
+Clocks and resets, gives every outcome.
 
 Power
 -----
 
-The block has one supply pair (``VDD``, ``VSS``). The grid has rails on M1 and M2, straps on
-M5 that meet the SRAM supply stripes on M4, and a mesh on M8 and M9. The chip must feed each
-rail from bumps at 50 um pitch or less, each bump feeding the M9 straps under a pad of 16 um
-or more. The block's static drop of at most 3% per rail is computed from those feed points,
-and holds only with them. The chip's own drop from the package to the bumps adds to it and
-must be budgeted at the chip level.
+The block has one supply pair (``VDD``, ``VSS``, 0.63 V at SS). The grid has rails on M1
+and M2, straps on M5 that meet the SRAM supply stripes on M4, and a mesh on M8 and M9 whose
+straps lie under the bumps. The chip must feed the block from bumps at the positions that
+``flow/floorplan.py`` derives: a checkerboard of 16 um pads at 25 um pitch, starting at
+(19.664, 8.620) um from the die's lower left corner, 36 bumps of each rail, each rail's own
+bumps 50 um apart along a row or column. Each bump feeds the M9 straps of its own net under
+its pad. With these feed points the static drop is 1.81% of the supply (12.7 mV) on the
+worse rail (run r08, sign-off ``ir``); this is the block's own share, and the chip's drop
+from the package to the bumps comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State, TT, extracted
+     - Standard cells (mW)
+     - SRAMs (mW, estimate)
+     - Source
+   * - Full load, workload run
+     - 28.3
+     - 94.0
+     - sign-off ``power``, 122.3 mW in all
+   * - Full load, workload run
+     - 29.03
+     - 57.0
+     - ``make check-idle-power``
+   * - Idle, clocks running, no tile job
+     - 2.71
+     - 2.06
+     - ``make check-idle-power``
+
+The two full-load rows time the same window of the workload run; they differ in the SRAMs
+because the sign-off command and the project's check read the SRAM view's power
+differently, and the standard cells differ by 2.5%. Idle standard-cell power is 9.33% of
+full load against the 15% target. The SRAM figures come from the kit's views, whose power is stated rather than modelled, and
+are estimates. Shift-mode power was not measured.
+
+Timing views against flat timing
+--------------------------------
+
+``make check-abstract`` times the routed netlist flat on the SPEF of the same corner and
+compares every port of each interface with the Liberty view (run r08). The difference is the
+view's figure minus flat timing; the last two columns give the largest difference again with
+the clock uncertainty, and then also the derates, taken out of the flat run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Corner
+     - Quantity
+     - Abstract worst (ps)
+     - Flat worst (ps)
+     - Largest difference (ps)
+     - Port
+     - Largest, flat without uncertainty (ps)
+     - Largest, flat also without derates (ps)
+   * - AXI read port
+     - SS
+     - input setup
+     - 128.8
+     - 159.4
+     - -35.0
+     - ``axi_rdata[85]``
+     - +4.3
+     - +31.9
+   * - AXI read port
+     - SS
+     - input hold
+     - 167.6
+     - 175.6
+     - -8.0
+     - ``axi_rdata[107]``
+     - +0.0
+     - +20.6
+   * - AXI read port
+     - SS
+     - output delay
+     - 497.2
+     - 521.8
+     - -24.6
+     - ``axi_araddr[33]``
+     - -24.6
+     - +0.3
+   * - AXI read port
+     - FF
+     - input setup
+     - 34.9
+     - 68.8
+     - -35.0
+     - ``axi_rdata[69]``
+     - +1.1
+     - +16.0
+   * - AXI read port
+     - FF
+     - input hold
+     - 121.7
+     - 129.7
+     - -8.0
+     - ``axi_rdata[60]``
+     - +0.0
+     - +11.9
+   * - AXI read port
+     - FF
+     - output delay
+     - 264.3
+     - 277.4
+     - -13.1
+     - ``axi_araddr[12]``
+     - -13.1
+     - +0.2
+   * - tile job
+     - SS
+     - input setup
+     - 173.6
+     - 202.6
+     - -35.0
+     - ``job_data[51]``
+     - +6.0
+     - +35.4
+   * - tile job
+     - SS
+     - input hold
+     - 182.7
+     - 190.7
+     - -8.0
+     - ``job_data[95]``
+     - +0.0
+     - +19.4
+   * - tile job
+     - SS
+     - output delay
+     - 431.2
+     - 452.7
+     - -21.5
+     - ``job_ready``
+     - -21.5
+     - +0.0
+   * - tile job
+     - FF
+     - input setup
+     - 50.6
+     - 84.0
+     - -35.0
+     - ``job_data[105]``
+     - +1.6
+     - +17.7
+   * - tile job
+     - FF
+     - input hold
+     - 125.7
+     - 133.7
+     - -8.0
+     - ``job_data[14]``
+     - +0.0
+     - +11.0
+   * - tile job
+     - FF
+     - output delay
+     - 238.2
+     - 250.0
+     - -11.9
+     - ``job_ready``
+     - -11.9
+     - +0.0
+   * - triangle setup
+     - SS
+     - input setup
+     - 226.6
+     - 259.8
+     - -33.3
+     - ``tri_ready``
+     - +1.7
+     - +35.3
+   * - triangle setup
+     - SS
+     - input hold
+     - 160.5
+     - 168.5
+     - -8.0
+     - ``tri_ready``
+     - +0.0
+     - +20.5
+   * - triangle setup
+     - SS
+     - output delay
+     - 604.6
+     - 634.4
+     - -29.8
+     - ``tri_data[429]``
+     - -29.8
+     - +0.8
+   * - triangle setup
+     - FF
+     - input setup
+     - 100.3
+     - 134.8
+     - -34.5
+     - ``tri_ready``
+     - +0.5
+     - +20.1
+   * - triangle setup
+     - FF
+     - input hold
+     - 105.4
+     - 113.4
+     - -8.0
+     - ``tri_ready``
+     - +0.0
+     - +12.8
+   * - triangle setup
+     - FF
+     - output delay
+     - 320.0
+     - 335.8
+     - -15.8
+     - ``tri_data[429]``
+     - -15.8
+     - +0.5
+   * - ring
+     - SS
+     - input setup
+     - 1395.7
+     - 1430.7
+     - -35.0
+     - ``ring_in_data[18]``
+     - +0.1
+     - +72.9
+   * - ring
+     - SS
+     - input hold
+     - 34.8
+     - 42.8
+     - -8.0
+     - ``ring_in_data[8]``
+     - +0.0
+     - +17.2
+   * - ring
+     - SS
+     - output delay
+     - 282.9
+     - 296.9
+     - -14.1
+     - ``ring_out_data[36]``
+     - -14.1
+     - +0.2
+   * - ring
+     - FF
+     - input setup
+     - 670.6
+     - 705.6
+     - -35.0
+     - ``ring_in_data[44]``
+     - +0.0
+     - +36.2
+   * - ring
+     - FF
+     - input hold
+     - 29.3
+     - 37.3
+     - -8.0
+     - ``ring_in_data[8]``
+     - +0.0
+     - +8.8
+   * - ring
+     - FF
+     - output delay
+     - 143.0
+     - 150.1
+     - -7.1
+     - ``ring_out_data[36]``
+     - -7.1
+     - +0.2
+
+The view's setup and hold arcs leave out the SDC's clock uncertainty (35 ps setup, 8 ps
+hold), and its clock-to-output arcs leave out the 5% late and early derates. A chip that
+times the block from its views must therefore apply its own uncertainty to the block's
+ports and a 5% cell derate to the block's clock-to-output arcs; without them the views are
+up to 35 ps optimistic on input setup and about 5% optimistic on output delay. Taken without
+the uncertainty and the derates, flat timing and the views agree within a few ps, except
+that the views read input setup up to 6 ps pessimistic on the inputs of the largest fan-out
+(``job_valid``, ``axi_rvalid``, ``axi_arready``); the cause of that was not found.
+
+The views leave out:
+
+* the crossings between ``clk_core`` and ``clk_ring``, which are internal and bounded by the
+  block's own SDC (1,176 ps each way);
+* shift mode: the views are written in the functional mode with ``scan_en`` and
+  ``test_mode`` at 0, so the scan ports carry functional arcs only, and shift timing at the
+  chip must be checked flat or from the block's shift SDC;
+* real corner timing of the SRAMs, whose single typical view serves every corner with the
+  10% derate of the block's constraints. Figures through the SRAMs are estimates.
+
+Hold at the chip should keep 4 to 6 ps of margin over the views, since flat timing of a
+block inside a chip has read that much worse than the block alone.
 
 Scan
 ----
 
-There are 32 scan chains between ``scan_in[k]`` and ``scan_out[k]``, each within one clock
-domain. The kit's scan flip-flop has only an inverted output, so a chain may invert its
-data; the chain description delivered with the netlist gives the order and polarity of every
-chain. In shift mode ``scan_en`` and ``test_mode`` are 1, both clock ports take the shift
-clock, and the reset synchronizers are bypassed by their ports.
+There are 32 scan chains between ``scan_in[k]`` and ``scan_out[k]``: chains 0 to 29 in
+``clk_core`` and chains 30 and 31 in ``clk_ring``. The kit's scan flip-flop has only an
+inverted output, so a chain may invert its data; ``build/layout/scan_chains.txt`` gives the
+order, length and polarity of every chain. In shift mode ``scan_en`` and ``test_mode`` are
+1, both clock ports take the shift clock, and the reset synchronizers are bypassed by their
+ports.
 
 Software
 --------
@@ -88,9 +433,3 @@ A configuration is written into the staging registers over the ring and applied 
 1 to ``CONTROL.COMMIT``. A commit that is not answered was refused because a copy is still
 pending, and must be retried, as for any unanswered ring slot. Between frames whose vertex
 data changes at the same addresses, ``CONTROL.FLUSH`` empties the vertex cache.
-
-Estimates
----------
-
-The SRAM views of the kit carry typical timing only. Timing through the SRAMs is derated by
-10% at every corner, and every figure that depends on it is an estimate.

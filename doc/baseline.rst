@@ -1,0 +1,135 @@
+Production baseline
+===================
+
+The block's flow is handed on as the baseline for later ASAP7 blocks at the slow corner
+(SS, 0.63 V, 100 C). Four parts of it carry over unchanged: the technology set-up, the cell
+lists, the layer RC table and the stage margins. Everything else in ``flow/`` belongs to
+this block (outline, macro and pin placement, grid, clock structure) and is redone for each
+new one.
+
+Technology set-up
+-----------------
+
+``flow/kit/setup.py`` builds the kit's run-time copy in ``$(BUILD)/kit`` from the installed
+ASAP7 platform: the technology and cell LEF of the LVT, RVT and SLVT flavours, the Liberty
+of every flavour at SS, TT and FF, the two SRAM views, the platform's wire values
+(``setRC.tcl``) and ``kit.tcl``, which every stage script sources for the file lists and the
+cell lists. Every copied file is listed with its SHA-256 in ``manifest.sha256``, so a
+change of the installed kit shows as a change of the set-up. The SRAMs have a typical view
+only, which serves both corners; figures that depend on their timing or power are
+estimates.
+
+Cell lists
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Contents and derivation
+   * - ``usable_lvt.txt``, ``usable_rvt.txt``, ``usable_slvt.txt``
+     - The families that synthesis and repair may choose in each flavour. LVT is the main
+       flavour, RVT serves paths with slack at the lowest leakage, and SLVT the latest paths
+       only, under the 25% share of the specification.
+   * - ``clock.txt``
+     - LVT buffers and inverters for the tree (BUFx12, BUFx12f and BUFx16f in use), and the ICG that
+       the RTL instantiates.
+   * - ``hold.txt``
+     - The HB delay cells and ``BUFx2`` in RVT first, for the least leakage per ps, then
+       their LVT twins. Only hold repair may use them.
+   * - ``dont_use.txt``
+     - Each excluded family with its reason: fractional sizes, the SRAM flavour, flops
+       without a scan twin, falling-edge flops, latches, ICGs outside the RTL, and the
+       asynchronous-reset flop outside the reset synchronizers.
+   * - ``reset_sync.txt``
+     - The asynchronous-reset flop, allowed in the reset synchronizers alone.
+
+``flow/cells/check.py`` reads a netlist and fails on any cell outside the lists, and on the
+asynchronous-reset flop outside a synchronizer.
+
+Layer RC table
+--------------
+
+``flow/rc/layer_rc.tcl`` gives resistance and capacitance per micron of M2 to M7. It is a
+least-squares fit of OpenRCX extraction (the platform's ``rcx_patterns.rules``) against each
+net's detailed-routed length on every layer, over all routed nets of a finished layout,
+with a resistance per via beside it. The current table is the fit of run r07's layout. The
+estimate makes from it the global-route parasitics that placement, the tree and global
+routing repair against. On run r08, built with it, every layer lay within 1.8% of
+extraction, and none of the 200 worst setup arrivals more than 5% from extracted (mean
++0.67%, largest +4.44%).
+
+To re-run the fit on another block, route it with this flow and run::
+
+    make rc-fit RC_DATABASE=build/layout/final.odb
+    make rc-check RC_DATABASE=build/layout/final.odb RC_TABLE=build/rc/fit/layer_rc.tcl
+    make rc-table
+
+``rc-fit`` writes the table into the build folder with the commit in its header,
+``rc-check`` compares a table with extraction on the layout (each layer within 5%, and the
+arrival of the 200 worst setup endpoints under the global-route estimate within 5% of
+extracted), and ``rc-table`` makes the fitted table the flow's. Because the flow uses the
+table, a new table changes the next layout a little, so the table should be checked again
+on the layout built with it. Between layouts of one flow the fit of a single layer moved
+by up to 5% (run r07), far more than its standard error of 0.2%, because neighbouring
+layers share most nets and trade their coefficients. The sum over the layers is stable.
+
+Short nets are not a weakness of the table. An earlier reading (run r05) blamed the arrival
+misses on short nets at high-slew outputs, but the estimate reads nets under 1 um only 6.6%
+above extraction in capacitance, and the misses came from the clock trunks' layers and from
+lone wires (run r07). The table is not good for:
+
+* lone wires, without neighbours on the same layer: along the die's margin, in channels
+  between macros, and over macros. Extraction reads them at half to two thirds of the
+  table's capacitance. The flow blocks the margins, with gaps at the pins, but channels and
+  the area over macros are open;
+* the clock trunks, whose double spacing lowers their capacitance by about 18% against the
+  table, so the estimate reads their cell delays a little late;
+* the fast corner's hold on port paths, which follows the same lone wires;
+* layers other than M2 to M7, and any rules file but the platform's.
+
+The trunks are held to M6 and M7 (``CLK_TRUNK_LAYERS``) in every stage, because left free the
+global router put them on M4 and M5 while the detailed router laid them higher, and the
+estimate then read the tree 40% slow (run r07). A block that keeps its trunks elsewhere must
+check that the global and detailed routes agree on their layers.
+
+Stage margins
+-------------
+
+``flow/margins.tcl`` gives the setup and hold margin of every stage, in ps, with its reason.
+Each stage repairs to its own margin and reports whether it ends at or above it (message
+FLW-0960, one line a stage in each stage's log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Reason
+   * - Placement
+     - 25
+     - -20
+     - Ideal clocks; room for the tree's 25 ps skew bound. Hold screens gross misses only.
+   * - Clock tree
+     - 20
+     - 15
+     - Global routing still adds detours. Hold covers estimated to routed wires at FF and
+       the 4 to 6 ps that flat timing at the top reads worse than the block alone.
+   * - Global route
+     - 10
+     - 15
+     - Routed wires and extraction move setup by about 1% of the period. Hold at FF fell
+       6 ps (t1) to 3.4 ps (t4) from the global routes to the routed block.
+   * - Routed block, repair on it, finished block
+     - 0
+     - 0
+     - The block closes at zero. The repair stage on the routed database runs only where
+       routing left a miss.
+
+To check the margins on another block, run the flow and read the FLW-0960 lines: every
+stage must say ``verdict=met`` in one clean run, and the routed and finished stages must
+close at zero without the repair stage having to act. The margins were set on this block's
+runs r03 to r07 and met in run r08; a block with a different share of port paths or of
+macros should re-derive the global-route hold margin from its own drop between the global
+routes and the routed block.
