@@ -316,7 +316,9 @@ south-west. It chooses by the measured area.
 Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps on M5 that also
 meet the SRAM supply stripes on M4, and a mesh on M8 and M9 that carries the current. The
 supplies are fed on M9 at bump positions, 50 um apart for each rail, each feeding the M9
-straps under a pad of 16 um.
+straps under a pad of 16 um. While the block is routed, the strips between the rows and
+the die's edge are blocked for the layers that run along them, with a gap at each pin, so
+that no wire runs there without neighbours.
 
 Clock structure
 ---------------
@@ -327,7 +329,9 @@ taken from the register tree nearer the root than the registers that drive the S
 so that an SRAM is clocked slightly earlier than its drivers. An SRAM input needs about
 50 ps of hold. Clocking the SRAM later than its drivers would widen that window by the same
 amount, while clocking it earlier narrows it at the cost of input setup slack, of which the
-SRAM inputs have more than 250 ps after placement. ``scan_en`` has a buffer tree of its own.
+SRAM inputs have more than 250 ps after placement. The upper levels of the tree carry a
+double-spacing rule and are routed on M6 and M7 in every stage. ``scan_en`` has a buffer tree
+of its own.
 
 RTL freeze
 ----------
