@@ -118,3 +118,13 @@ the paths, the diagnosis and what followed.
      - 0
      - 59,733 synthesized, 69,561 placed
      - 10,531
+   * - r09 release run
+     - ceb838a, flow 49b2357 (r08's build)
+     - sign-off ``--release``, PASS
+     - +197.5 (sign-off)
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0
+     - 59,733 synthesized, 69,561 placed
+     - 10,531
