@@ -112,7 +112,7 @@ Resets
 
 Either reset may be applied alone or with the other, in any order and at any time. A core
 reset alone drops every job and every transfer in flight, and the ring domain then repeats
-the last answered configuration to the core. The L2 port that the block talks to must be
+the last answered configuration to the core, if one was answered since the last ring reset. The L2 port that the block talks to must be
 reset with ``rst_core_n`` and must drop the block's outstanding bursts, because the block
 forgets them. A ring reset alone drops a configuration copy that the core has not taken by
 its second ``clk_core`` edge, and the core keeps its configuration. The Interface chapter,
@@ -121,13 +121,13 @@ Clocks and resets, gives every outcome.
 Power
 -----
 
-The block has one supply pair (``VDD``, ``VSS``, 0.63 V at SS). The grid has rails on M1
+The block has one supply pair (``VDD``, ``VSS``), at 0.7 V nominal and 0.63 V at SS. The grid has rails on M1
 and M2, straps on M5 that meet the SRAM supply stripes on M4, and a mesh on M8 and M9 whose
 straps lie under the bumps. The chip must feed the block from bumps at the positions that
 ``flow/floorplan.py`` derives: a checkerboard of 16 um pads at 25 um pitch, starting at
 (19.664, 8.620) um from the die's lower left corner, 36 bumps of each rail, each rail's own
 bumps 50 um apart along a row or column. Each bump feeds the M9 straps of its own net under
-its pad. With these feed points the static drop is 1.81% of the supply (12.7 mV) on the
+its pad. With these feed points the static drop is 1.81% of the 0.7 V supply (12.7 mV) on the
 worse rail (run r08, sign-off ``ir``); this is the block's own share, and the chip's drop
 from the package to the bumps comes on top of it.
 
