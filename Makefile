@@ -15,10 +15,25 @@ include flow/rc/rc.mk
 include scripts/checks.mk
 include scripts/abstract/abstract.mk
 
-.PHONY: help ci-signoff equiv-place early ci signoff picture
+.PHONY: help check-setup ci-signoff equiv-place early ci signoff picture
 
 help:
-	@echo "targets: bench bench-sim xcheck synth equiv-synth floorplan place cts route final gds views flow-ci early checks ci signoff"
+	@echo "set-up:    check-setup"
+	@echo "test:      ci bench bench-sim xcheck"
+	@echo "flow:      synth equiv-synth floorplan place cts route final gds views flow-ci equiv-place"
+	@echo "sign-off:  early early-ci signoff"
+	@echo "checks:    checks check-scan check-vt check-hold-area check-idle-power check-merge-latency"
+	@echo "           check-floorplan check-abstract rc-fit rc-check rc-table"
+	@echo "pictures:  picture"
+
+# every tool and file that the targets use, besides the team's own tools
+FLOW_HOME ?= /opt/orfs/flow
+check-setup: check-tools
+	@status=0; for tool in signoff openroad klayout verilator python3 bc make; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; status=1; }; done; \
+	python3 -c 'import numpy' 2> /dev/null || { echo "python3 has no numpy"; status=1; }; \
+	test -d $(FLOW_HOME)/platforms/asap7 || { echo "no ASAP7 platform in $(FLOW_HOME)/platforms"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "check-setup: every tool and the ASAP7 platform found"; fi; exit $$status
 
 # sign-off checks that need only the sources
 ci-signoff:

@@ -190,7 +190,7 @@ The last column says what the covering test or run has shown: bench results on t
        onwards (``CLK_TRUNK_LAYERS``).
      - ``make rc-check``; run record r07
      - passes: the clock's share of the arrival difference fell from +23.7 to +2.6 ps a path
-       (trial t1)
+       (run r07, trial t1)
    * - C3
      - Port nets ran up to 90 um along the strip between the rows and the die's edge, where
        extraction reads half the layer capacitance; the estimate then read their paths too
@@ -202,14 +202,14 @@ The last column says what the covering test or run has shown: bench results on t
        routing.
      - ``make rc-check``; stage lines; run record r07
      - passes: margin wire 1,977 to 315 um, arrivals beyond 5% from 4 to 1, hold drop from
-       global route 3.4 ps (trial t4)
+       global route 3.4 ps (run r07, trial t4)
    * - C4
      - A routed block that misses hold by a few ps had no stage that could mend it.
      - medium
      - A repair stage on the routed database (``flow/eco.tcl``) that acts only on a miss, and
        a global-route hold margin of 15 ps.
      - stage line ``eco``
-     - passes: on trial t2, hold -1.3 to +12.6 ps with 56 hold buffers; no repair needed on
+     - passes: on run r07's trial t2, hold -1.3 to +12.6 ps with 56 hold buffers; no repair needed on
        r07
    * - C5
      - The layer RC measurement stopped on an endpoint that heads a path in two groups (a
@@ -217,7 +217,7 @@ The last column says what the covering test or run has shown: bench results on t
      - low
      - The measurement takes the endpoint's worst path.
      - ``make rc-check``
-     - passes (trial t2 onwards)
+     - passes (run r07's trial t2 onwards)
    * - C6
      - The merge latency of 5 cycles had no run behind it.
      - low

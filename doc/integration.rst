@@ -406,7 +406,8 @@ that the views read input setup up to 6 ps pessimistic on the inputs of the larg
 The views leave out:
 
 * the crossings between ``clk_core`` and ``clk_ring``, which are internal and bounded by the
-  block's own SDC (1,176 ps each way);
+  block's own SDC (1,176 ps each way). These are the exceptions with ``-to`` that the
+  router's warning names when it writes the views;
 * shift mode: the views are written in the functional mode with ``scan_en`` and
   ``test_mode`` at 0, so the scan ports carry functional arcs only, and shift timing at the
   chip must be checked flat or from the block's shift SDC;

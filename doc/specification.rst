@@ -313,7 +313,7 @@ netlist: the banks as one row of eight along the north edge, in mirrored pairs f
 channels with the crossbar below them, and the stream buffers as four columns of two in the
 south-west. It chooses by the measured area.
 
-Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps on M5 that also
+Signal routing uses M2 to M7, and the cells' pins lie on M1. The power grid has rails on M1 and M2, straps on M5 that also
 meet the SRAM supply stripes on M4, and a mesh on M8 and M9 that carries the current. The
 supplies are fed on M9 at bump positions, 50 um apart for each rail, each feeding the M9
 straps under a pad of 16 um. While the block is routed, the strips between the rows and

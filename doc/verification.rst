@@ -54,8 +54,8 @@ rules leave it to timing. Every pass of ``cache`` gives one, and so that run als
 miss counter.
 
 All twelve runs pass in Verilator and in the four-state simulator (``make bench``,
-``make bench-sim``). In Verilator they took 4.3 s and 6.1 s together in two runs of
-``make bench``, against a budget of 40 s. ``make xcheck`` runs a short
+``make bench-sim``). In Verilator the twelve runs take about 7 s together in ``make bench``
+on this machine, after about a minute to build the bench, against a budget of 40 s. ``make xcheck`` runs a short
 four-state simulation from a random start with the clock gates closed, and checks that no
 control output is unknown after reset. It was seen to fail on a copy with an output register
 left without reset.
@@ -63,15 +63,16 @@ left without reset.
 Coverage and mutants
 --------------------
 
-Run with the sign-off command (``--only bench,coverage,mutants``, run folder
-``build/signoff/h1_mut``) on the frozen RTL with the twelve runs: 100% of lines (767) and of
-branches (339), 30 of 30 mutants over all modules and 20 of 20 in control logic caught, with
-one more control mutant proved equivalent. No mutant survives.
+Run with the sign-off command, first alone (``--only bench,coverage,mutants``, run h1_mut in
+the run table) and then in the whole runs r08 and r09, on the frozen RTL with the twelve
+runs: 100% of lines (767) and of branches (339), 30 of 30 mutants over all modules and 20 of
+20 in control logic caught, with one more control mutant proved equivalent. No mutant
+survives.
 
-The earlier whole run (``build/signoff/full2``, eleven runs) left four survivors, because the
+The earlier whole run r06 (full2, eleven runs) left four survivors, because the
 interface then left the replacement order and the conflict count to timing and allowed a
 core to take a copy during a ring reset. Each now fails a run, which was repeated from its
-command file in ``build/signoff/h1_mut``:
+command file in run h1_mut:
 
 .. list-table::
    :header-rows: 1

@@ -128,3 +128,23 @@ the paths, the diagnosis and what followed.
      - 0
      - 59,733 synthesized, 69,561 placed
      - 10,531
+   * - sdc_new, ``--only sdc``
+     - ceb838a, r06's layout
+     - the ``sdc`` check under the limits with functional-mode port entries
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+   * - h1_mut, ``--only bench,coverage,mutants``
+     - ceb838a, bench of 61e6329
+     - bench, coverage and mutants with the twelve runs; 30 of 30 and 20 of 20 caught
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged

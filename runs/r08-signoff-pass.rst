@@ -68,6 +68,9 @@ release run (r09) compares it. ``runs/signoff.csv`` holds the 21 recorded figure
    * - Hold, FF, both modes (ps)
      - +10.2
      - +8.3
+   * - Hold, TT and SS (ps)
+     - +22.3, +36.1
+     - +17.5, +30.8
    * - Clock skew (ps)
      - 36
      - 29.3
