@@ -254,3 +254,52 @@ The last column says what the covering test or run has shown: bench results on t
        is abandoned.
      - bench run ``reset_ring``
      - passes; mutant 13 caught (run h1_mut)
+   * - D1
+     - The timing views' setup and hold arcs leave out the clock uncertainty, so they read
+       input setup 35 ps and input hold 8 ps easier than flat timing of the same ports.
+     - medium
+     - None in the views, since the uncertainty belongs to the chip's own clocks. The
+       integration notes tell the chip to apply its uncertainty to the block's ports.
+     - ``make check-abstract``
+     - without the uncertainty, views and flat timing agree within 0 to 6 ps (run r08)
+   * - D2
+     - The views' clock-to-output arcs carry no derate, so they read output delay up to
+       29.8 ps (4.7%, ``tri_data[429]`` at SS) earlier than flat timing.
+     - medium
+     - None in the views. The integration notes tell the chip to apply a 5% cell derate to
+       the block's arcs.
+     - ``make check-abstract``
+     - without the derates, within 1.3 ps (run r08)
+   * - D3
+     - The views read input setup up to 6 ps harder than flat timing on the inputs of the
+       largest fan-out (``job_valid``, ``axi_rvalid``, ``axi_arready``).
+     - low
+     - None: the error is on the safe side, and its cause was not found.
+     - ``make check-abstract``
+     - open, listed in the integration notes
+   * - D4
+     - A new user's ``make check-tools`` passed with ``signoff`` and OpenROAD missing, since
+       it checks only the team's four tools.
+     - low
+     - ``make check-setup`` checks every tool, NumPy and the ASAP7 platform, and prints one
+       line when all are found; seen to fail on a missing platform and a short path.
+     - new-user trial of the README
+     - passes
+   * - D5
+     - The README gave ``make ci`` as 15 minutes on 8 threads and through global placement;
+       it runs about 6 minutes at the default 4 threads and through detailed placement. It
+       said nothing of the expected SIGNOFF PARTIAL and negative-run lines, of ``make
+       picture`` needing ``make final`` and overwriting the committed picture, of
+       ``make signoff`` deleting earlier build stages, or of ``make -n`` running the
+       targets that call make again.
+     - low
+     - README, Use, says each of these.
+     - new-user trial of the README
+     - passes
+   * - D6
+     - Documents named run folders (h1_mut, sdc_new, full2, trials t1 to t4) that a clone does
+       not have and the run table did not list.
+     - low
+     - The run table lists h1_mut and sdc_new; the trials are named as parts of run r07.
+     - new-user trial of the README
+     - passes
