@@ -148,3 +148,13 @@ the paths, the diagnosis and what followed.
      - not judged
      - not judged
      - not judged
+   * - drc_seed2 to drc_seed4, ``--only drc --seed``
+     - r08's build
+     - three more draws of 96 DRC windows; each passes
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - not judged

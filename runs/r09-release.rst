@@ -54,7 +54,9 @@ views are rebuilt by ``make views`` and never committed), ``levels`` (no hardene
 inside) and ``faults`` (no project-specific fault is listed).
 
 Two limits of the checks are written down here because the verdict does not show them. The
-DRC deck ran on 96 of the die's 480 windows, drawn by the run's seed; three more draws
-(seeds 2, 3 and 4, runs drc_seed2 to drc_seed4) are recorded below. The SRAMs are black
+DRC deck ran on 96 of the die's 480 windows, drawn by the run's seed. Three more draws of 96
+windows on the same build (``--only drc --seed`` 2, 3 and 4, runs drc_seed2 to drc_seed4)
+passed too, 3 of 3 items each; the draws may overlap, so they cover at most 384 windows and
+the rest of the die is unchecked by the deck. The SRAMs are black
 boxes in DRC and LVS, taken as their LEF pins, and their power and timing come from typical
 views, so IR drop, power and paths through them are estimates.
