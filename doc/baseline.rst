@@ -80,8 +80,8 @@ above extraction in capacitance, and the misses came from the clock trunks' laye
 lone wires (run r07). The table is not good for:
 
 * lone wires, without neighbours on the same layer: along the die's margin, in channels
-  between macros, and over macros. Extraction reads them at half to two thirds of the
-  table's capacitance. The flow blocks the margins, with gaps at the pins, but channels and
+  between macros, and over macros. Extraction read such nets at 40% to 75% of the
+  estimate's capacitance (run r07). The flow blocks the margins, with gaps at the pins, but channels and
   the area over macros are open;
 * the clock trunks, whose double spacing lowers their capacitance by about 18% against the
   table, so the estimate reads their cell delays a little late;
@@ -120,7 +120,8 @@ FLW-0960, one line a stage in each stage's log):
      - 10
      - 15
      - Routed wires and extraction move setup by about 1% of the period. Hold at FF fell
-       6 ps (t1) to 3.4 ps (t4) from the global routes to the routed block.
+       3.4 to 16.6 ps from the global routes to the routed block in the trials of run r07,
+       the most where port nets ran along the die's margin, and 3.6 ps in run r08.
    * - Routed block, repair on it, finished block
      - 0
      - 0
