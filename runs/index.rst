@@ -158,3 +158,23 @@ the paths, the diagnosis and what followed.
      - 0
      - not judged
      - not judged
+   * - r10 rebuild of the release commit, ``make signoff``
+     - ceb838a, flow of f58eed8
+     - sign-off, PASS, record within 2% of r08; every own check passes
+     - +197.5 (sign-off)
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0
+     - 59,733 synthesized, 69,561 placed
+     - 10,531
+   * - r11 release run on r10's build
+     - ceb838a, flow of f58eed8
+     - sign-off ``--release``, PASS
+     - +197.5 (sign-off)
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0
+     - 59,733 synthesized, 69,561 placed
+     - 10,531
