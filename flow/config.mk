@@ -64,6 +64,15 @@ export SCAN_CHAIN_LIMIT = 600
 export SCAN_EXCLUDE = u_reset_core.* u_reset_ring.* u_reset_core_in_ring.* u_reset_ring_in_core.* *.u_sync_*.*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# spare cells: one group of gates, flip-flops and ties, left to right, and the groups' count and
+# reach, derived in the specification's floorplan chapter
+export SPARE_CELLS = SDFHx1_ASAP7_75t_R NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_L AOI21x1_ASAP7_75t_L TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R OAI21x1_ASAP7_75t_L \
+  BUFx4_ASAP7_75t_L INVx1_ASAP7_75t_L XOR2x2_ASAP7_75t_L NOR2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
+  SDFHx1_ASAP7_75t_R
+export SPARE_GROUPS = 96
+export SPARE_REACH_UM = 20
+
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

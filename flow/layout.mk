@@ -52,7 +52,7 @@ $(LAYOUT)/place_global.odb: $(LAYOUT)/floorplan.odb $(PLACE_SCRIPTS) $(SDC_FILE)
 	  echo "place_global: constraints that match nothing"; rm -f $@; exit 1; fi
 
 $(LAYOUT)/place_detailed.odb: $(LAYOUT)/place_global.odb flow/place_detailed.tcl flow/margins.tcl flow/check_layout.tcl \
-  flow/check_grid.tcl flow/report.tcl
+  flow/check_grid.tcl flow/report.tcl flow/spares.tcl flow/spares.py flow/config.mk
 	$(LAYOUT_TOOL) -log $(LAYOUT)/place_detailed.log flow/place_detailed.tcl
 
 $(LAYOUT)/place_detailed.png: $(LAYOUT)/place_detailed.odb flow/image.tcl

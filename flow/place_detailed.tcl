@@ -7,6 +7,8 @@ set_dont_use $kit(cells_dont_use_layout)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+source $::env(FLOW_DIR)/spares.tcl
+
 estimate_parasitics -placement
 repair_design
 
