@@ -23,7 +23,8 @@ help:
 	@echo "flow:      synth equiv-synth floorplan place cts route final gds views flow-ci equiv-place"
 	@echo "sign-off:  early early-ci signoff"
 	@echo "checks:    checks check-scan check-vt check-hold-area check-idle-power check-merge-latency"
-	@echo "           check-floorplan check-abstract rc-fit rc-check rc-table"
+	@echo "           check-spares check-spares-placed check-floorplan check-abstract rc-fit rc-check rc-table"
+	@echo "reports:   report-paths"
 	@echo "pictures:  picture"
 
 # every tool and file that the targets use, besides the team's own tools
@@ -62,7 +63,7 @@ picture: flow/picture.tcl
 	  openroad -gui -exit -no_splash -no_settings -threads $(THREADS) -log $(BUILD)/layout/picture.log flow/picture.tcl
 
 # every CI step, counted; a step that fails does not stop the others
-CI_STEPS := ci-signoff check-merge-latency flow-ci equiv-place early-ci check-floorplan
+CI_STEPS := ci-signoff check-merge-latency flow-ci equiv-place early-ci check-floorplan check-spares-placed
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -72,6 +72,7 @@ SIGNOFF_DATABASE = $(LAYOUT)/final.odb
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = "signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/blm" \
+  "$(MAKE) --no-print-directory report-paths" \
   "$(MAKE) --no-print-directory checks" \
   "$(MAKE) --no-print-directory check-floorplan" \
   "$(MAKE) --no-print-directory check-abstract" \

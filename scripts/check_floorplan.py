@@ -393,11 +393,13 @@ def check_scan(checks, layout, settings, masters):
                     found.append(net_of[(inst, "Y")])
         return found
 
-    flops = [n for n, c in components.items() if c["master"].startswith("SDFH")]
+    # spare flip-flops are counted apart: they sit on no chain and their SE is tied low
+    flops = [n for n, c in components.items() if c["master"].startswith("SDFH") and not n.startswith("spare_")]
+    spares = [n for n, c in components.items() if c["master"].startswith("SDFH") and n.startswith("spare_")]
     loose = [f for f in flops if root_of(net_of.get((f, "SE"))) != ("PIN", "scan_en")]
     checks.item("scan_enable", bool(flops) and not loose,
                 "%d scan flops, SE of %s not from scan_en" % (len(flops), ", ".join(loose[:3])) if loose
-                else "SE of all %d scan flops from scan_en" % len(flops))
+                else "SE of all %d scan flops from scan_en, %d spare flops apart" % (len(flops), len(spares)))
 
     expected = int(settings["SCAN_CHAINS"])
     limit = int(settings["SCAN_CHAIN_LIMIT"])
@@ -425,6 +427,8 @@ def check_scan(checks, layout, settings, masters):
                     faults.append("chain %d forks or stops after %d flops" % (index, len(chain)))
                 break
             inst = stage[0]
+            if inst.startswith("spare_"):
+                faults.append("chain %d runs through spare %s" % (index, inst))
             if inst in seen:
                 faults.append("chain %d runs into %s twice" % (index, inst))
                 break

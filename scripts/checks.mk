@@ -25,12 +25,12 @@ CLOCK_GATE_MODEL := tb/cells/ICGx2_ASAP7_75t_L.sv
 MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeram_256x128.sv
 
 .PHONY: checks check-scan check-vt check-hold-area check-idle-power check-merge-latency \
-  check-merge-latency-negative
+  check-merge-latency-negative check-spares check-spares-placed
 
 # every check runs, and the target fails if any of them does
 checks:
 	@status=0; for check in check-scan check-vt check-hold-area check-idle-power \
-	    check-merge-latency; do \
+	    check-merge-latency check-spares; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; exit $$status
 
@@ -102,3 +102,52 @@ check-merge-latency-negative: $(MERGE_ADDED)/Vbench
 	  && grep -q 'BENCH FAIL.*merge latency' $(MERGE_ADDED)/run.log; then \
 	  echo "merge latency: added stages fail as required"; \
 	else echo "merge latency: added stages did not fail on the latency (exit $$status)"; exit 1; fi
+
+# spare cells: the layout must pass, and two faulty copies of it must fail on the item they break
+SPARE_BUILD := $(CHECKS_BUILD)/spares
+SPARE_CHECK = python3 scripts/spares/check_spares.py --kit $(CHECK_KIT)/kit.tcl --chains $(CHECK_CHAINS)
+
+define spare_check
+	@test -f $(1) || { echo "check-spares: no $(1)"; exit 1; }
+	@mkdir -p $(SPARE_BUILD)
+	@status=0; $(SPARE_CHECK) --def $(1) || status=1; \
+	python3 scripts/spares/break_def.py $(1) $(SPARE_BUILD)/group_removed.def --remove-group 0 \
+	  && { $(SPARE_CHECK) --def $(SPARE_BUILD)/group_removed.def > $(SPARE_BUILD)/group_removed.log; \
+	       test $$? -ne 0 && grep -q '^FAIL spare_groups' $(SPARE_BUILD)/group_removed.log; } \
+	  && echo "check-spares: a group removed fails as required" \
+	  || { echo "check-spares: a group removed did not fail on spare_groups"; status=1; }; \
+	python3 scripts/spares/break_def.py $(1) $(SPARE_BUILD)/untied.def --untie spare_g000_nand2x1_0/A \
+	  && { $(SPARE_CHECK) --def $(SPARE_BUILD)/untied.def > $(SPARE_BUILD)/untied.log; \
+	       test $$? -ne 0 && grep -q '^FAIL spare_tied' $(SPARE_BUILD)/untied.log; } \
+	  && echo "check-spares: an untied input fails as required" \
+	  || { echo "check-spares: an untied input did not fail on spare_tied"; status=1; }; \
+	exit $$status
+endef
+
+check-spares:
+	$(call spare_check,$(CHECK_DATABASE))
+
+check-spares-placed: $(BUILD)/layout/place_detailed.odb
+	$(call spare_check,$(BUILD)/layout/place_detailed.def)
+
+# worst paths of a sign-off run by mode and corner, and the worst register-to-register paths of
+# clk_core, timed again on that run's parasitics
+PATHS_RUN ?= $(BUILD)/signoff/blm
+PATHS_BUILD := $(CHECKS_BUILD)/paths
+
+.PHONY: report-paths
+
+report-paths:
+	@test -d $(PATHS_RUN)/timing -a -d $(PATHS_RUN)/parasitics || { echo "report-paths: no sign-off run in $(PATHS_RUN)"; exit 1; }
+	@mkdir -p $(PATHS_BUILD)
+	python3 scripts/paths/signoff_paths.py $(PATHS_RUN)/timing > $(PATHS_BUILD)/paths.txt
+	@for corner in SS FF; do \
+	  KIT_TCL=$(abspath $(CHECK_KIT))/kit.tcl PATH_CORNER=$$corner PATH_NETLIST=$(CHECK_NETLIST) \
+	  PATH_FUNC_SDC=constraints/blm_func.sdc PATH_SHIFT_SDC=constraints/blm_shift.sdc \
+	  PATH_SPEF=$(PATHS_RUN)/parasitics/$$corner.spef \
+	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(PATHS_BUILD)/$$corner.log scripts/paths/worst_paths.tcl \
+	    > /dev/null 2>&1 || { echo "report-paths: the $$corner session failed, see $(PATHS_BUILD)/$$corner.log"; exit 1; }; \
+	  grep 'reg2reg' $(PATHS_BUILD)/$$corner.log | sed 's/^PATH /PATH own_query /' >> $(PATHS_BUILD)/paths.txt \
+	    || { echo "report-paths: no register-to-register path in $(PATHS_BUILD)/$$corner.log"; exit 1; }; \
+	done
+	@cat $(PATHS_BUILD)/paths.txt

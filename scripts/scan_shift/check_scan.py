@@ -74,13 +74,18 @@ def main():
         fail(f"{options.chains} describes chains {[chain['index'] for chain in chains]}, the netlist has {width}")
     if len(set(listed)) != len(listed):
         fail(f"{options.chains} lists {len(listed) - len(set(listed))} flops twice")
-    unlisted = set(flops) - set(listed)
+    # spare flip-flops sit on no chain and are counted apart
+    spares = {name for name in flops if name.startswith("spare_")}
+    unlisted = set(flops) - set(listed) - spares
     missing = set(listed) - set(flops)
+    if spares & set(listed):
+        fail(f"{len(spares & set(listed))} spare flip-flops are listed on a chain (first {sorted(spares & set(listed))[:3]})")
     if unlisted or missing:
         fail(f"{len(unlisted)} scan flops of the netlist are on no chain (first {sorted(unlisted)[:3]}), "
              f"{len(missing)} listed flops are no scan flop of the netlist (first {sorted(missing)[:3]})")
-    print(f"netlist {options.netlist}: {len(flops)} scan flops in {width} chains of "
-          f"{min(len(chain['flops']) for chain in chains)} to {max(len(chain['flops']) for chain in chains)}")
+    print(f"netlist {options.netlist}: {len(flops) - len(spares)} scan flops in {width} chains of "
+          f"{min(len(chain['flops']) for chain in chains)} to {max(len(chain['flops']) for chain in chains)}, "
+          f"{len(spares)} spare flip-flops apart")
 
     # shift
     build = pathlib.Path(options.build)
