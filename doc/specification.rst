@@ -320,6 +320,85 @@ straps under a pad of 16 um. While the block is routed, the strips between the r
 the die's edge are blocked for the layers that run along them, with a gap at each pin, so
 that no wire runs there without neighbours.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries groups of spare cells so that a late functional fix can be made in the
+metal layers alone. Every group holds the same fifteen cells in one row, 6.75 um wide and
+1.82 um\ :sup:`2` in area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - scan flip-flop, the block's register type
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - two-input gates
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - inverters
+   * - ``BUFx2_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_L``
+     - 1 each
+     - buffers of two strengths
+   * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - complex gates
+   * - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - exclusive OR, also a controlled inverter
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - constants for the group's inputs
+
+Gates and buffers come from the LVT list, the block's main flavour, without the fractional
+sizes that the flow bars. The flip-flops are RVT like 15,313 of the block's 15,339 scan
+flops, and the ties are RVT, the only tie flavour that the block uses. The XOR2 is the x2
+size because it is narrower than the x1.
+
+There are 96 groups (1,440 cells, 175.0 um\ :sup:`2`), about 1.7% of the standard-cell
+area. The count follows from the reach. Every row site must lie within 20 um (Manhattan
+distance) of a group's outline. An ECO net of 20 um on M3 (0.158 fF and 32 ohm a micron)
+driven by a spare gate's x1 output (about 5.1 ps a femtofarad at SS) adds about 17 ps, which
+is within the 20 ps of setup margin that the tree stage keeps for routing. A spare
+flip-flop's output is weaker (6.6 ps a femtofarad, 22 ps over the same net), but it starts a
+path of its own. The ECO holds its new nets to M2 to M4, so that the M5 straps and the
+clock trunks on M6 and M7 keep their place. Covering the cut rows between the banks and
+stream buffers to 20 um takes about 71 groups, and the 25 others follow the logic.
+
+The groups are placed by ``flow/spares.py`` after global placement and before the first
+repair. A 45 degree lattice of 20 um pitch, whose diamonds tile the core, is moved onto
+free row sites and completed until every site is within 19 um of a group. Each group is then
+moved to the middle of the sites that it serves, and groups that are not needed are dropped.
+The remaining groups go to the centres of an area-weighted k-means of the placed cells, with
+the covering groups held, so they fall in the channels and the stream-buffer field. Each
+group takes the free run of sites nearest its point, and the script fails if any site is
+farther than 20 um from a group.
+
+Every spare instance and tie net is named ``spare_gNNN_*`` (``spare_g017_nand2x1_1``,
+``spare_g017_lo``). All spares are fixed, and the gates, ties and tie nets are marked
+do-not-touch, so that placement, repair and the clock tree neither move, resize nor remove
+them. The flip-flops are not marked, because the tree builder stops on a sink that it may
+not touch. They have no timing path, so repair has nothing to change on them. Each group's
+tie cells drive all its inputs. NOR2 and OAI21 inputs are tied high and every other input
+low, which leaves each cell with stacked transistors that are off and the least leakage.
+Every spare output is left open.
+
+The spare flip-flops take their clock from the ungated ``clk_core`` root, so the tree builds
+and balances them like the block's registers, and an ECO that uses one connects data only,
+with no change to the tree. ``D``, ``SI`` and ``SE`` are tied low and the flip-flops sit on
+no scan chain. In shift mode they capture 0 on each clock and take no part in the chains. A
+spare flip-flop that an ECO uses is therefore not scanned. Its output cannot be set by the
+scan patterns and its input is not observed, so faults that are tested only through it are
+lost from the scan coverage. The ECO can restore coverage in metal by joining ``SE`` to the
+``scan_en`` net and splicing ``SI`` and ``QN`` into a chain, which lengthens that chain by
+one stage and changes its inversion count. The ring domain has no spare flip-flops, so an
+ECO that needs a ``clk_ring`` register must also join a spare to the ring tree.
+
 Clock structure
 ---------------
 

@@ -28,7 +28,7 @@ set die_left [expr { [$die xMin] / double($dbu) }]
 set die_bottom [expr { [$die yMin] / double($dbu) }]
 set die_right [expr { [$die xMax] / double($dbu) }]
 set die_top [expr { [$die yMax] / double($dbu) }]
-set area [list [expr { $die_left - 36 }] [expr { $die_bottom - 36 }] [expr { $die_right + 36 }] [expr { $die_top + 14 }]]
+set area [list [expr { $die_left - 36 }] [expr { $die_bottom - 44 }] [expr { $die_right + 36 }] [expr { $die_top + 14 }]]
 set width 900
 set label_size 14
 set line_height [expr { 1.25 * $label_size * ([lindex $area 2] - [lindex $area 0]) / $width }]
@@ -54,6 +54,16 @@ proc add_text { x y anchor color lines } {
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW} } {
     gui::highlight_inst [$inst getName] 5
+  }
+}
+
+# spare groups, marked at their tie-low cell, since a group is too thin to show
+set spare_groups 0
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_g\d+_tielox1_0$} [$inst getName]] } {
+    set box [$inst getBBox]
+    gui::add_label [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] "+" center yellow 12
+    incr spare_groups
   }
 }
 
@@ -119,7 +129,8 @@ dict for {group xs} $pin_x {
 # key
 add_text $die_right [expr { $die_bottom - $gap - $line_height }] "top right" white [list \
   "L0 to L7: stream buffers of levels 0 to 7" "bank 0 to 7: vertex banks" \
-  [format "green: standard cells, die %.1f x %.1f um" [expr { $die_right - $die_left }] [expr { $die_top - $die_bottom }]]]
+  [format "green: standard cells, yellow +: %d spare-cell groups" $spare_groups] \
+  [format "die %.1f x %.1f um" [expr { $die_right - $die_left }] [expr { $die_top - $die_bottom }]]]
 
 # the offscreen viewer has no window to fit, so the area is given; save_image only warns
 # when it cannot write
