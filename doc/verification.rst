@@ -116,3 +116,14 @@ every other level shows END, and the cycles from its stream-buffer read to the r
 must not exceed 7. Every level takes 5 cycles. The check passes only when a copy of the tree
 with three stages added behind the root (8 cycles) fails the same testbench; one or two added
 stages (6 and 7 cycles) stay within the limit.
+
+The spare cells are checked by ``make check-spares`` on the finished layout (in ``make
+checks``) and by ``make check-spares-placed`` on the placed block (in ``make ci``). It reads
+the DEF and the flow's spare settings and requires the set number of groups, each with the
+full mix, every spare fixed, every input on its own group's tie net at the specified level,
+no spare output on a net with a load, each spare flip-flop clocked from the ``clk_core``
+port through buffers alone with no clock gate, and every row site within the reach of a
+group. Each run also writes two faulty copies of the DEF, one with group 0 removed and one
+with an input of a spare NAND2 taken off its tie net, and passes only when the check fails
+on each of them at the item that it breaks. The floorplan and scan-shift checks count the
+spare flip-flops apart from the chain flops, and fail if a chain runs through a spare.

@@ -138,9 +138,9 @@ PATHS_BUILD := $(CHECKS_BUILD)/paths
 .PHONY: report-paths
 
 report-paths:
-	@test -d $(PATHS_RUN)/timing -a -d $(PATHS_RUN)/parasitics || { echo "report-paths: no sign-off run in $(PATHS_RUN)"; exit 1; }
+	@test -f $(PATHS_RUN)/report.json -a -d $(PATHS_RUN)/parasitics || { echo "report-paths: no sign-off run in $(PATHS_RUN)"; exit 1; }
 	@mkdir -p $(PATHS_BUILD)
-	python3 scripts/paths/signoff_paths.py $(PATHS_RUN)/timing > $(PATHS_BUILD)/paths.txt
+	python3 scripts/paths/signoff_paths.py $(PATHS_RUN)/report.json > $(PATHS_BUILD)/paths.txt
 	@for corner in SS FF; do \
 	  KIT_TCL=$(abspath $(CHECK_KIT))/kit.tcl PATH_CORNER=$$corner PATH_NETLIST=$(CHECK_NETLIST) \
 	  PATH_FUNC_SDC=constraints/blm_func.sdc PATH_SHIFT_SDC=constraints/blm_shift.sdc \
