@@ -2,8 +2,8 @@ Production baseline
 ===================
 
 The block's flow is handed on as the baseline for later ASAP7 blocks at the slow corner
-(SS, 0.63 V, 100 C). Four parts of it carry over unchanged: the technology set-up, the cell
-lists, the layer RC table and the stage margins. Everything else in ``flow/`` belongs to
+(SS, 0.63 V, 100 C). Five parts of it carry over unchanged: the technology set-up, the cell
+lists, the layer RC table, the stage margins and the spare-cell placer. Everything else in ``flow/`` belongs to
 this block (outline, macro and pin placement, grid, clock structure) and is redone for each
 new one.
 
@@ -134,3 +134,17 @@ close at zero without the repair stage having to act. The margins were set on th
 runs r03 to r07 and met in run r08; a block with a different share of port paths or of
 macros should re-derive the global-route hold margin from its own drop between the global
 routes and the routed block.
+
+Spare cells
+-----------
+
+``flow/spares.tcl`` and ``flow/spares.py`` place spare-cell groups on any block of the
+flow, after global placement and before the first repair. Three settings in
+``flow/config.mk`` describe the fabric: ``SPARE_CELLS`` (one group, left to right),
+``SPARE_GROUPS`` and ``SPARE_REACH_UM``. The placer covers every row site within the reach
+first and gives the rest of the groups to the placed logic, and it stops the flow when the
+count cannot cover the rows. On another block, start from the reach that one ECO net may
+cost against the tree stage's setup margin (20 um here, see the specification's floorplan
+chapter), run the placement once, and read the placer's line (message FLW-0944) for the
+number of covering groups, then add about a third for the logic. ``make check-spares`` holds
+the result to the settings.

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it. A second review of the plan added cases S1 to S6. Each row gives the case
 that failed, its severity, the fix that the specification now carries (or the reason for
-none), and the test or run that covers it. Rows C1 to C9 came up while the block was closed.
+none), and the test or run that covers it. Rows C1 to C9 came up while the block was closed,
+and rows E1 to E6 while the spare cells were designed and first built (run sp1).
 The last column says what the covering test or run has shown: bench results on the frozen RTL
 (ceb838a) and its bench, layout results on run r08 unless another run is named.
 
@@ -303,3 +304,53 @@ The last column says what the covering test or run has shown: bench results on t
      - The run table lists h1_mut and sdc_new; the trials are named as parts of run r07.
      - new-user trial of the README
      - passes
+   * - E1
+     - A spare flip-flop left without a clock must be joined to a tree by the ECO, which
+       changes the tree in a metal-only change. One marked do-not-touch stops the tree
+       builder, which must connect it.
+     - medium
+     - Each spare flip-flop is clocked from the ungated ``clk_core`` root before the tree
+       is built, fixed in place but not marked, so the tree balances it and an ECO joins
+       data only.
+     - ``make check-spares`` (``spare_flops``, ``spare_fixed``), sign-off ``clocks``
+     - passes (r12)
+   * - E2
+     - A spare's tie net holds up to 20 pins, which the repairs treat as a fanout to split or
+       buffer (the tree stage reports the 192 tie outputs and leaves them).
+     - low
+     - The gates, ties and tie nets are marked do-not-touch. Each group has its own ties.
+     - ``make check-spares`` (``spare_tied``, ``spare_groups``)
+     - passes (r12)
+   * - E3
+     - The scan-shift check and the floorplan check required every scan flip-flop on a chain
+       and failed on the 192 spare flip-flops (run sp1).
+     - low
+     - Both checks count the spare flip-flops apart, and fail if a chain runs through one.
+     - ``make check-scan``, ``make check-floorplan``
+     - passes (r12)
+   * - E4
+     - The spare flip-flops on the ungated root toggle while the block is idle. Idle power
+       rose from 9.33% to 11.18% of full load on the first build (run sp1).
+     - low
+     - Accepted, within the 15% limit. Gating them would tie every spare flip-flop to one
+       unit's clock gate.
+     - ``make check-idle-power``
+     - 11.19% (r12)
+   * - E5
+     - A spare flip-flop that an ECO uses is not on a scan chain, so faults tested only
+       through it drop out of the scan coverage.
+     - medium
+     - The specification gives the metal-only restitch (``SE`` to ``scan_en``, ``SI`` and
+       ``QN`` spliced into a chain) for an ECO that must keep coverage.
+     - not covered: the project has no fault simulation of the scan patterns
+     - open
+   * - E6
+     - An even lattice of 20 um, moved onto free row sites, leaves sites in the cut rows
+       around the macros beyond 20 um from a group (29 such places on the first trial of the
+       placer), and gives the channels no more groups than the empty corners.
+     - low
+     - Groups first cover every row site within 20 um, then follow the placed logic by an
+       area-weighted k-means; the placer fails if a site is beyond reach.
+     - ``make check-spares`` (``spare_reach``), ``flow/spares.py``
+     - 19.3 um (r12)
+
