@@ -313,21 +313,21 @@ The last column says what the covering test or run has shown: bench results on t
        is built, fixed in place but not marked, so the tree balances it and an ECO joins
        data only.
      - ``make check-spares`` (``spare_flops``, ``spare_fixed``), sign-off ``clocks``
-     - passes (r12)
+     - passes (r14)
    * - E2
      - A spare's tie net holds up to 20 pins, which the repairs treat as a fanout to split or
        buffer (the tree stage reports the 192 tie outputs and leaves them).
      - low
      - The gates, ties and tie nets are marked do-not-touch. Each group has its own ties.
      - ``make check-spares`` (``spare_tied``, ``spare_groups``)
-     - passes (r12)
+     - passes (r14)
    * - E3
      - The scan-shift check and the floorplan check required every scan flip-flop on a chain
        and failed on the 192 spare flip-flops (run sp1).
      - low
      - Both checks count the spare flip-flops apart, and fail if a chain runs through one.
      - ``make check-scan``, ``make check-floorplan``
-     - passes (r12)
+     - passes (r14)
    * - E4
      - The spare flip-flops on the ungated root toggle while the block is idle. Idle power
        rose from 9.33% to 11.18% of full load on the first build (run sp1).
@@ -335,7 +335,7 @@ The last column says what the covering test or run has shown: bench results on t
      - Accepted, within the 15% limit. Gating them would tie every spare flip-flop to one
        unit's clock gate.
      - ``make check-idle-power``
-     - 11.19% (r12)
+     - 11.18% (r14)
    * - E5
      - A spare flip-flop that an ECO uses is not on a scan chain, so faults tested only
        through it drop out of the scan coverage.
@@ -352,5 +352,5 @@ The last column says what the covering test or run has shown: bench results on t
      - Groups first cover every row site within 20 um, then follow the placed logic by an
        area-weighted k-means; the placer fails if a site is beyond reach.
      - ``make check-spares`` (``spare_reach``), ``flow/spares.py``
-     - 19.3 um (r12)
+     - 19.3 um (r14)
 

@@ -5,7 +5,7 @@ The bin list merger is delivered as a hardened block, placed once in each of the
 shader cores. ``make views`` builds the hand-off set from the signed-off layout into
 ``build/views``: the GDS, the LEF abstract, a Liberty timing view for each of the SS, TT and
 FF corners, the routed netlist, the SPEF of each corner and the SDC of each mode. None of
-them is committed. Figures below come from run r08 unless another run is named.
+them is committed. Figures below come from run r08 (release 1.0) unless another run is named.
 
 Outline
 -------
@@ -66,30 +66,32 @@ The chip's tree must balance its own registers against the block's insertion del
      - Clock-tree path in the timing view, min to max (ps)
    * - ``clk_core``
      - SS
-     - 14,454
-     - 255.7 to 286.1
-     - 273.6
-     - 187.0 to 281.5
+     - 14,646
+     - 262.3 to 297.4
+     - 285.1
+     - 201.5 to 289.0
    * - ``clk_core``
      - FF
-     - 14,454
-     - 155.2 to 178.5
-     - 167.9
-     - 115.6 to 177.0
+     - 14,646
+     - 163.4 to 185.7
+     - 175.9
+     - 122.9 to 182.4
    * - ``clk_ring``
      - SS
      - 905
-     - 115.9 to 120.5
-     - 117.9
-     - 86.5 to 97.0
+     - 113.1 to 118.6
+     - 116.7
+     - 84.7 to 96.0
    * - ``clk_ring``
      - FF
      - 905
-     - 65.8 to 71.6
-     - 68.6
-     - 52.6 to 61.5
+     - 64.6 to 70.9
+     - 68.8
+     - 51.7 to 61.0
 
-The register figures are the flow's own report of the finished block (message FLW-0961).
+The figures are those of release 1.1 (run r12). The register figures are the flow's own
+report of the finished block (message FLW-0961), and the ``clk_core`` count includes the
+192 spare flip-flops.
 The timing view's clock-tree paths are given at its first input slew; their minimum
 includes the SRAM clock pins, which are clocked 21 to 70 ps ahead of the registers that
 drive them. ``clk_core`` runs at 850 MHz (1,176 ps) and ``clk_ring`` at 100 MHz,
@@ -161,7 +163,10 @@ Timing views against flat timing
 --------------------------------
 
 ``make check-abstract`` times the routed netlist flat on the SPEF of the same corner and
-compares every port of each interface with the Liberty view (run r08). The difference is the
+compares every port of each interface with the Liberty view. The table gives release 1.0's
+figures (run r08). The check passed again on release 1.1's views (run r12). There the
+uncertainty accounts for the same -35.0 ps (input setup) and -8.0 ps (input hold), and the
+largest output difference is -29.3 ps at ``tri_data[429]`` at SS, against -29.8 ps in r08. The difference is the
 view's figure minus flat timing; the last two columns give the largest difference again with
 the clock uncertainty, and then also the derates, taken out of the flat run.
 
@@ -426,6 +431,18 @@ inverted output, so a chain may invert its data; ``build/layout/scan_chains.txt`
 order, length and polarity of every chain. In shift mode ``scan_en`` and ``test_mode`` are
 1, both clock ports take the shift clock, and the reset synchronizers are bypassed by their
 ports.
+
+Spare cells
+-----------
+
+The block holds 96 groups of spare cells for metal-only changes (the specification's
+floorplan chapter gives the mix and placement). Every spare instance and tie net is named
+``spare_gNNN_*``. The spare gates' outputs are open and their inputs tied, so they add
+leakage only. The 192 spare flip-flops hang on the ungated ``clk_core`` tree, which they
+load like the block's own registers, and they add about 0.6 mW of clock and register power
+at TT while the block is idle (run r12). They are on no scan chain and are missing from
+``scan_chains.txt``. A chip-level ECO that uses a spare flip-flop must add it to a chain in
+metal if scan coverage of its logic is needed.
 
 Software
 --------

@@ -360,15 +360,16 @@ sizes that the flow bars. The flip-flops are RVT like 15,313 of the block's 15,3
 flops, and the ties are RVT, the only tie flavour that the block uses. The XOR2 is the x2
 size because it is narrower than the x1.
 
-There are 96 groups (1,440 cells, 175.0 um\ :sup:`2`), about 1.7% of the standard-cell
-area. The count follows from the reach. Every row site must lie within 20 um (Manhattan
+There are 96 groups (1,440 cells, 175.0 um\ :sup:`2`), 1.63% of the 10,719 um\ :sup:`2`
+of standard cells of the finished block (run r14). The count follows from the reach. Every row site must lie within 20 um (Manhattan
 distance) of a group's outline. An ECO net of 20 um on M3 (0.158 fF and 32 ohm a micron)
 driven by a spare gate's x1 output (about 5.1 ps a femtofarad at SS) adds about 17 ps, which
 is within the 20 ps of setup margin that the tree stage keeps for routing. A spare
 flip-flop's output is weaker (6.6 ps a femtofarad, 22 ps over the same net), but it starts a
 path of its own. The ECO holds its new nets to M2 to M4, so that the M5 straps and the
 clock trunks on M6 and M7 keep their place. Covering the cut rows between the banks and
-stream buffers to 20 um takes about 71 groups, and the 25 others follow the logic.
+stream buffers to 20 um takes 71 groups, and the 25 others follow the logic. The largest
+distance from a site to a group is 19.3 um (run r14).
 
 The groups are placed by ``flow/spares.py`` after global placement and before the first
 repair. A 45 degree lattice of 20 um pitch, whose diamonds tile the core, is moved onto

@@ -178,3 +178,55 @@ the paths, the diagnosis and what followed.
      - 0
      - 59,733 synthesized, 69,561 placed
      - 10,531
+   * - sp1 first build with spare cells (record r12)
+     - ceb838a, flow of 6e0545f
+     - sign-off without function and decks (PARTIAL, 19 passed); own checks; scan check
+       failed on the spare flip-flops, then mended
+     - +238.8 (sign-off)
+     - 0
+     - +12.7 at FF
+     - 0
+     - not run
+     - 59,733 synthesized, 71,157 placed
+     - 10,719
+   * - v10 rebuild of release 1.0 for the comparison (record r12)
+     - ceb838a, flow of 4c293a2
+     - timing and layout checks of sign-off (PARTIAL, 14 passed), equal to r08
+     - +197.5 (sign-off)
+     - 0
+     - +8.3 at FF
+     - 0
+     - not run
+     - 69,561 placed
+     - 10,531
+   * - r12 spare cells, clean ``make signoff --record``
+     - ceb838a, flow of 0560a2b
+     - sign-off PASS (28, lock compared); ``rc-check`` arrivals missed, other own checks pass
+     - +238.8 (sign-off)
+     - 0
+     - +12.7 at FF
+     - 0
+     - 0
+     - 59,733 synthesized, 71,157 placed
+     - 10,719
+   * - t5 to t8, layer RC trials (record r12)
+     - ceb838a, flow of 0560a2b with one change each
+     - finished block and ``rc-check``; none adopted
+     - +184.1 to +252.7 (flow)
+     - 0
+     - +12.4 to +14.1 at FF (flow)
+     - 0
+     - not run
+     - not counted
+     - not counted
+   * - r14 release 1.1, clean ``make signoff --record``
+     - ceb838a, flow of e19a652
+     - sign-off PASS (28, lock compared); same DEF and figures as r12; ``rc-check`` arrivals
+       missed
+     - +238.8 (sign-off)
+     - 0
+     - +12.7 at FF
+     - 0
+     - 0
+     - 59,733 synthesized, 71,157 placed
+     - 10,719
