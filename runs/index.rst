@@ -230,3 +230,13 @@ the paths, the diagnosis and what followed.
      - 0
      - 59,733 synthesized, 71,157 placed
      - 10,719
+   * - r15 release run on r14's build
+     - ceb838a, flow of e19a652
+     - sign-off ``--release``, PASS (29), record within 2% of r14
+     - +238.8 (sign-off)
+     - 0
+     - +12.7 at FF
+     - 0
+     - 0
+     - 59,733 synthesized, 71,157 placed
+     - 10,719
