@@ -1,5 +1,5 @@
 r15: release run of release 1.1
-==============================
+===============================
 
 ``signoff run signoff/blm.toml --release -j 8`` ran whole from a checkout of commit e19a652
 with the locked limits beside it, on the build folder that run r14 made from the same
