@@ -23,8 +23,9 @@ help:
 	@echo "flow:      synth equiv-synth floorplan place cts route final gds views flow-ci equiv-place"
 	@echo "sign-off:  early early-ci signoff"
 	@echo "checks:    checks check-scan check-vt check-hold-area check-idle-power check-merge-latency"
-	@echo "           check-spares check-spares-placed check-floorplan check-abstract rc-fit rc-check rc-table"
-	@echo "reports:   report-paths"
+	@echo "           check-spares check-spares-placed check-floorplan check-floorplan-final check-abstract"
+	@echo "           rc-fit rc-check rc-table"
+	@echo "reports:   report-paths rc-trace"
 	@echo "pictures:  picture"
 
 # every tool and file that the targets use, besides the team's own tools

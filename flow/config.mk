@@ -33,16 +33,13 @@ export CORE_UTILIZATION = $(START_UTILIZATION)
 endif
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-# pin constraints once the macros stand: pins keep off the banks' edges
+# pins from the pin table once the macros stand
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export TAP_DISTANCE = 25
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
-export PLACE_PINS_ARGS = -corner_avoidance 4.32 -min_distance 2 -min_distance_in_tracks
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
@@ -63,6 +60,12 @@ export SCAN_CHAIN_LIMIT = 600
 # synchronizer stages stay out of the chains: every blm_sync instance is named u_sync_*
 export SCAN_EXCLUDE = u_reset_core.* u_reset_ring.* u_reset_core_in_ring.* u_reset_ring_in_core.* *.u_sync_*.*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# wire from a scan pin to its chain's end flop, in pieces of at most the reach, derived in the
+# specification's scan section; repeaters are placed a step apart, leaving room for legalization
+export SCAN_END_REACH_UM = 20
+export SCAN_END_STEP_UM = 16
+export SCAN_END_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_END_SLACK_PS = 250
 
 # spare cells: one group of gates, flip-flops and ties, left to right, and the groups' count and
 # reach, derived in the specification's floorplan chapter
@@ -72,6 +75,9 @@ export SPARE_CELLS = SDFHx1_ASAP7_75t_R NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L I
   SDFHx1_ASAP7_75t_R
 export SPARE_GROUPS = 96
 export SPARE_REACH_UM = 20
+
+# slew at the output ports in the flow's repairs, derived in the specification's floorplan chapter
+export OUTPUT_SLEW_PS = 80
 
 # placement
 export PLACE_DENSITY = 0.62

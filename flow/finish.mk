@@ -75,6 +75,7 @@ SIGNOFF_STEPS = "signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $
   "$(MAKE) --no-print-directory report-paths" \
   "$(MAKE) --no-print-directory checks" \
   "$(MAKE) --no-print-directory check-floorplan" \
+  "$(MAKE) --no-print-directory check-floorplan-final" \
   "$(MAKE) --no-print-directory check-abstract" \
   "$(MAKE) --no-print-directory rc-fit RC_DATABASE=$(SIGNOFF_DATABASE)" \
   "$(MAKE) --no-print-directory rc-check RC_DATABASE=$(SIGNOFF_DATABASE)"

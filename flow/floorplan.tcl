@@ -11,7 +11,6 @@ source $::env(POST_FLOORPLAN_TCL)
 source $::env(MACRO_PLACEMENT_TCL)
 source $::env(TAPCELL_TCL)
 source $::env(POST_MACRO_PLACE_TCL)
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$::env(PLACE_PINS_ARGS)
 source $::env(PDN_TCL)
 pdngen
 

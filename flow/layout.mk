@@ -17,17 +17,23 @@ export SET_RC_TCL := $(abspath flow/rc/set_rc.tcl)
 export TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_L
 
 FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
-  flow/tapcell.tcl flow/pins.tcl flow/pdn.tcl flow/check_layout.tcl flow/check_grid.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/check_constraints.tcl \
+  flow/tapcell.tcl flow/pins.tcl flow/pins.csv flow/pdn.tcl flow/check_layout.tcl flow/check_grid.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_ends.tcl flow/check_constraints.tcl \
   flow/check_layout.tcl flow/report.tcl
 
-.PHONY: floorplan place flow-ci check-floorplan
+.PHONY: floorplan place flow-ci check-floorplan check-floorplan-final
 
 floorplan: $(LAYOUT)/floorplan.odb
 place: $(LAYOUT)/place_detailed.odb $(LAYOUT)/place_detailed.png
 flow-ci: $(LAYOUT)/place_global.odb
 check-floorplan: $(LAYOUT)/place_detailed.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/place_detailed.def --kit $(KIT_TCL) \
+	  --outline $(LAYOUT)/outline.json
+
+# the same targets on the finished block, where repairs, hold buffers and the tree have been added
+check-floorplan-final:
+	@test -f $(LAYOUT)/final.def || { echo "check-floorplan-final: no $(LAYOUT)/final.def"; exit 1; }
+	python3 scripts/check_floorplan.py --def $(LAYOUT)/final.def --kit $(KIT_TCL) \
 	  --outline $(LAYOUT)/outline.json
 
 # the outline was fixed at RTL freeze (flow/outline.json); floorplan.py still derives one from

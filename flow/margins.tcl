@@ -50,7 +50,17 @@ proc define_stage_scenes { } {
 proc read_stage_constraints { } {
   read_sdc -mode func $::env(SDC_FILE)
   read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-  set_mode func
+  foreach mode {shift func} {
+    set_mode $mode
+    output_slew_limit
+  }
+}
+
+# the flow drives each output port's 10 fF at no more than OUTPUT_SLEW_PS at the slow corner;
+# an x1 cell left on a port net by timing repair read 15 to 20 ps slower in the global-route
+# estimate than in extraction (runs r14 and t9)
+proc output_slew_limit { } {
+  set_max_transition $::env(OUTPUT_SLEW_PS) [all_outputs]
 }
 
 # stage reports

@@ -1,56 +1,27 @@
+# every signal pin at its place in the pin table, fixed, so that each release keeps the
+# abstract of release 1.1 (flow/pin_table.py wrote the table from that layout)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-proc ports_matching { args } {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $args {
-      if { [string match $pattern [$bterm getName]] } {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
-}
-
-# north and south pins take the widest stretch of their edge that no bank covers
-set die [$block getDieArea]
-set core [$block getCoreArea]
-foreach edge {top bottom} {
-  set covered($edge) {}
-}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] != "fakeram_256x128" || ![$inst isPlaced] } {
+set table [open $::env(FLOW_DIR)/pins.csv r]
+set placed 0
+foreach line [split [read $table] "\n"] {
+  if { $line == "" || [string match "#*" $line] || [string match "port,*" $line] } {
     continue
   }
-  set box [$inst getBBox]
-  set stretch [list [expr { [$box xMin] - 2 * $dbu }] [expr { [$box xMax] + 2 * $dbu }]]
-  if { [$box yMax] >= [$core yMax] } {
-    lappend covered(top) $stretch
+  lassign [split $line ,] port layer x y width height
+  if { [$block findBTerm $port] == "NULL" } {
+    utl::error FLW 960 "pin table names $port, which the netlist has not"
   }
-  if { [$box yMin] <= [$core yMin] } {
-    lappend covered(bottom) $stretch
-  }
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed
 }
-foreach edge {top bottom} {
-  set span($edge) *
-  if { [llength $covered($edge)] == 0 } {
+close $table
+
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
     continue
   }
-  set best 0
-  set from [$die xMin]
-  foreach stretch [concat [lsort -integer -index 0 $covered($edge)] [list [list [$die xMax] [$die xMax]]]] {
-    lassign $stretch low high
-    if { $low - $from > $best } {
-      set best [expr { $low - $from }]
-      set span($edge) [format "%.3f-%.3f" [expr { $from / double($dbu) }] [expr { $low / double($dbu) }]]
-    }
-    set from [expr { max($from, $high) }]
+  if { [llength [$bterm getBPins]] == 0 } {
+    utl::error FLW 961 "[$bterm getName] has no place in the pin table"
   }
 }
-
-set_io_pin_constraint -pin_names [ports_matching axi_*] -region left:*
-set_io_pin_constraint -pin_names [ports_matching tri_*] -region right:*
-set_io_pin_constraint -pin_names [ports_matching job_* ring_* clk_* rst_*] -region bottom:$span(bottom)
-set_io_pin_constraint -pin_names [ports_matching scan_* test_mode] -region top:$span(top)
+utl::info FLW 962 "$placed pins placed from the pin table"

@@ -6,11 +6,9 @@ set_dont_use $kit(cells_dont_use_layout)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# first placement without pins, for the scan order and the pin positions; the pin
-# constraints of the floorplan stay in the database
+# first placement without the pins' pull, for the scan order
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $::env(POST_GLOBAL_PLACE_SKIP_IO_TCL)
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$::env(PLACE_PINS_ARGS)
 source $::env(FLOW_DIR)/check_constraints.tcl
 
 # input port buffers, after the scan ports have their loads
@@ -29,7 +27,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+source $::env(FLOW_DIR)/scan_ends.tcl
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+foreach inst $::scan_end_cells {
+  $inst setPlacementStatus PLACED
+}
 
 source $::env(FLOW_DIR)/check_layout.tcl
 

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/margins.tcl
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(LAYOUT_DIR)/place_global.odb
 read_sdc $::env(SDC_FILE)
+output_slew_limit
 source $::env(SET_RC_TCL)
 set_dont_use $kit(cells_dont_use_layout)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -215,10 +215,11 @@ def check_outline(checks, layout, outline, settings, masters):
     checks.item("start_utilization", abs(start - target) <= max(UTILIZATION_TOLERANCE, grid_step / 2),
                 "%.1f%% of the core from %.0f um2 of cells after the scan swap and %.0f um2 of macros, "
                 "against %.0f%%" % (100 * start, outline["cell_area_um2"], outline["macro_area_um2"], 100 * target))
+    # filler cells of a finished layout take the free sites, so they count as free
     area = 0.0
     for component in layout["components"].values():
         master = masters.get(component["master"])
-        if master is None:
+        if master is None or component["master"].startswith(("FILLER", "DECAP")):
             continue
         width, height = master["size"]
         area += width * height
@@ -456,6 +457,90 @@ def check_scan(checks, layout, settings, masters):
                 % (len(lengths), min(lengths), max(lengths)))
 
 
+def check_scan_ends(checks, layout, settings, masters):
+    components = layout["components"]
+    pins = layout["pins"]
+    reach = float(settings["SCAN_END_REACH_UM"])
+    driver = {}
+    loads = defaultdict(list)
+    net_of = {}
+    for net, terms in layout["nets"].items():
+        for inst, pin in terms:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                continue
+            master = masters.get(components.get(inst, {}).get("master"))
+            direction = master["pins"].get(pin, {}).get("direction") if master else None
+            if direction == "OUTPUT":
+                driver[net] = inst
+            else:
+                loads[net].append((inst, pin))
+
+    def centre(inst):
+        low_x, low_y, high_x, high_y = box(components[inst], masters)
+        return ((low_x + high_x) / 2, (low_y + high_y) / 2)
+
+    def is_buffer(inst):
+        return components[inst]["master"].startswith(("BUF", "INV", "HB"))
+
+    def walk_in(pin):
+        """Cells from a scan input to the first flop: buffers, inverters, then the flop."""
+        cells = []
+        net = pins[pin]["net"]
+        for _ in range(64):
+            targets = loads.get(net, [])
+            if len(targets) != 1:
+                return cells, "%s fans out to %d pins" % (net, len(targets))
+            inst, pin_name = targets[0]
+            cells.append(inst)
+            if components[inst]["master"].startswith("SDFH"):
+                return cells, None if pin_name == "SI" else "%s reaches %s/%s" % (pin, inst, pin_name)
+            if not is_buffer(inst):
+                return cells, "%s passes %s" % (pin, components[inst]["master"])
+            net = net_of.get((inst, "Y"))
+        return cells, "%s: no flop after 64 cells" % pin
+
+    def walk_out(pin):
+        """Cells from a scan output back to the last flop."""
+        cells = []
+        net = pins[pin]["net"]
+        for _ in range(64):
+            inst = driver.get(net)
+            if inst is None:
+                return cells, "%s has no driver" % net
+            cells.append(inst)
+            if components[inst]["master"].startswith("SDFH"):
+                return cells, None
+            if not is_buffer(inst):
+                return cells, "%s passes %s" % (pin, components[inst]["master"])
+            net = net_of.get((inst, "A"))
+        return cells, "%s: no flop after 64 cells" % pin
+
+    faults = []
+    longest = (0.0, None)
+    chains = int(settings["SCAN_CHAINS"])
+    for index in range(chains):
+        for kind, walk in (("in", walk_in), ("out", walk_out)):
+            pin = "scan_%s[%d]" % (kind, index)
+            if pin not in pins or pins[pin]["x"] is None or pins[pin]["net"] is None:
+                faults.append("%s is missing or not placed" % pin)
+                continue
+            cells, fault = walk(pin)
+            if fault:
+                faults.append(fault)
+                continue
+            points = [(pins[pin]["x"], pins[pin]["y"])] + [centre(inst) for inst in cells]
+            for here, there, inst in zip(points, points[1:], cells):
+                length = abs(here[0] - there[0]) + abs(here[1] - there[1])
+                if length > longest[0]:
+                    longest = (length, "%s at %s" % (pin, inst))
+                if length > reach:
+                    faults.append("%s: %.1f um to %s" % (pin, length, inst))
+    checks.item("scan_ends", not faults,
+                "; ".join(faults[:5]) or "%d scan pins each within %.0f um a piece of their chain's end flop, "
+                "longest %.1f um (%s)" % (2 * chains, reach, longest[0], longest[1]))
+
+
 def check_layers(checks, layout, settings, routing_layers):
     low = settings["MIN_ROUTING_LAYER"]
     high = settings["MAX_ROUTING_LAYER"]
@@ -499,6 +584,7 @@ def main():
         check_macros(checks, layout, settings, masters, core)
     check_pins(checks, layout)
     check_scan(checks, layout, settings, masters)
+    check_scan_ends(checks, layout, settings, masters)
     check_layers(checks, layout, settings, routing_layers)
     print("%d passed, %d failed" % (checks.passed, checks.failed))
     return 1 if checks.failed else 0

@@ -11,7 +11,7 @@ RC_SOURCE ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
 RC_MEASURE = RC_DATABASE=$(abspath $(RC_DATABASE)) RC_RULES=$(RC_RULES) RC_PATHS=$(RC_PATHS) \
   RC_EXTRACT_ARGS="$(RC_EXTRACT_ARGS)" RC_OUT=$(abspath $(RC)/$(1))
 
-.PHONY: rc-fit rc-check rc-table rc-database
+.PHONY: rc-fit rc-check rc-table rc-database rc-trace
 
 rc-database:
 	@test -n "$(RC_DATABASE)" || { echo "rc: set RC_DATABASE to a routed database"; exit 1; }
@@ -40,3 +40,18 @@ rc-check: rc-database
 	  $(LAYOUT_TOOL) -log $(RC)/check/estimated.log flow/rc/measure.tcl
 	python3 flow/rc/check.py --measure $(RC)/check --table $(RC_TABLE) \
 	  --paths $(RC_PATHS) --limit $(RC_LIMIT) | tee $(RC)/check/check.rpt; exit $${PIPESTATUS[0]}
+
+# the worst setup path to each of RC_TRACE_ENDPOINTS, under extraction and under the estimate,
+# with each net's length by layer in both routes; after rc-check on the same database
+RC_TRACE_ENDPOINTS ?=
+rc-trace: rc-database
+	@test -f $(RC)/check/extracted.spef || { echo "rc: run rc-check first"; exit 1; }
+	@test -n "$(RC_TRACE_ENDPOINTS)" || { echo "rc: set RC_TRACE_ENDPOINTS"; exit 1; }
+	@rm -rf $(RC)/trace && mkdir -p $(RC)/trace
+	for mode in extracted estimated; do \
+	  $(call RC_MEASURE,trace) RC_PARASITICS=$$mode RC_TABLES="$(SET_RC_TCL) $(abspath $(RC_TABLE))" \
+	    RC_TRACE_ENDPOINTS="$(RC_TRACE_ENDPOINTS)" \
+	    $(LAYOUT_TOOL) -log $(RC)/trace/$$mode.log flow/rc/trace.tcl || exit 1; \
+	done
+	python3 flow/rc/trace.py --trace $(RC)/trace --wires $(RC)/check/wire_length.txt \
+	  --endpoints "$(RC_TRACE_ENDPOINTS)" | tee $(RC)/trace/trace.rpt; exit $${PIPESTATUS[0]}
