@@ -107,7 +107,7 @@ proc repeat { name net load from to } {
     set k [incr ::repeated]
     set inst [odb::dbInst_create $block $repeater "${name}_$k"]
     place_at $inst $point
-    set output [odb::dbNet_create $block "${name}_$k"]
+    set output [odb::dbNet_create $block "${name}_${k}_out"]
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $output
     set net $output
