@@ -7,16 +7,16 @@ blm,bench_load_start_ns,2454.61
 blm,bench_peak_prims_per_kcycle,1000
 blm,bench_short_tile_prims_per_kcycle,28
 blm,bench_short_tiles_per_kcycle,13
-blm,cell_area_um2,10718.9
+blm,cell_area_um2,10743.3
 blm,core_area_um2,44162.7
 blm,die_area_um2,46008.4
 blm,excepted_endpoints,1148
 blm,exceptions,10
-blm,hold_slack_ns,0.012659
+blm,hold_slack_ns,0.013454
 blm,max_delays_ns,1.176
 blm,period_ns,1.176
-blm,power_mw,122.876
-blm,setup_slack_ns,0.238787
+blm,power_mw,123.179
+blm,setup_slack_ns,0.141542
 blm,synth_cells,59733
 blm,timed_endpoints,66086
-blm,wire_length_um,555355
+blm,wire_length_um,557636
