@@ -55,9 +55,10 @@ least-squares fit of OpenRCX extraction (the platform's ``rcx_patterns.rules``) 
 net's detailed-routed length on every layer, over all routed nets of a finished layout,
 with a resistance per via beside it. The current table is the fit of run r07's layout. The
 estimate makes from it the global-route parasitics that placement, the tree and global
-routing repair against. On run r08, built with it, every layer lay within 1.8% of
-extraction, and none of the 200 worst setup arrivals more than 5% from extracted (mean
-+0.67%, largest +4.44%).
+routing repair against. On run r08 (release 1.0), built with it, every layer lay within
+1.8% of extraction, and none of the 200 worst setup arrivals more than 5% from extracted
+(mean +0.67%, largest +4.44%). On run r16 (release 1.2) every layer lay within 3.6% and the
+largest arrival difference was +3.98% (mean +0.55%).
 
 To re-run the fit on another block, route it with this flow and run::
 
@@ -73,6 +74,16 @@ table, a new table changes the next layout a little, so the table should be chec
 on the layout built with it. Between layouts of one flow the fit of a single layer moved
 by up to 5% (run r07), far more than its standard error of 0.2%, because neighbouring
 layers share most nets and trade their coefficients. The sum over the layers is stable.
+Against the same table, the fits of the layouts of releases 1.0, 1.1 and 1.2 (runs r08,
+r14, r16) differed by at most 3.0 points in resistance (M2) and 3.9 points in capacitance
+(M6); ``runs/r16-release-1.2.rst`` gives the table.
+
+The estimate that ``rc-check`` compares is the flow's own: a global route on a routed
+database routes no net, so the check reads the guides that the global-route stage stored.
+A setting made only in the check therefore changes nothing, and an arrival miss must be
+fixed in the flow. ``make rc-trace`` sets a missed path under extraction beside the same path
+under the estimate, stage by stage, with each net's layers in both routes, to find whether
+the clock, a layer shift between the routers, or a weak driver carries the difference.
 
 Short nets are not a weakness of the table. An earlier reading (run r05) blamed the arrival
 misses on short nets at high-slew outputs, but the estimate reads nets under 1 um only 6.6%
@@ -90,8 +101,30 @@ lone wires (run r07). The table is not good for:
 
 The trunks are held to M6 and M7 (``CLK_TRUNK_LAYERS``) in every stage, because left free the
 global router put them on M4 and M5 while the detailed router laid them higher, and the
-estimate then read the tree 40% slow (run r07). A block that keeps its trunks elsewhere must
-check that the global and detailed routes agree on their layers.
+estimate then read the tree 40% slow (run r07). The hold covers every clock net that drives
+only tree buffers, inverters and clock gates, not only those with the spacing rule: the
+upper nets of the gated subtrees, left free, put 8 to 13 ps of estimate error on every path
+below their gate (run r16's record). A block that keeps its trunks elsewhere must check that
+the global and detailed routes agree on their layers.
+
+Weak drivers magnify the small differences that remain. The flow's repairs therefore hold
+every output port to 80 ps of slew at SS (``OUTPUT_SLEW_PS``), because timing repair leaves
+x1 cells on output paths with slack, and those stages read 15 to 20 ps late (run r16's
+record).
+
+Scan chain ends
+---------------
+
+``flow/scan_stitch.tcl`` and ``flow/scan_ends.tcl`` end each chain at flops near its own
+pins and cut the wire from each scan pin to its end flop into pieces of at most
+``SCAN_END_REACH_UM`` with repeaters (``SCAN_END_BUFFER``, ``SCAN_END_STEP_UM`` apart). End
+flops need ``SCAN_END_SLACK_PS`` of slack with ideal clocks, because they are held in place
+through the timing-driven placement, and no macro wider than a piece with its halos may
+stand between a pin and its flop. The pins come from ``flow/pins.csv``, which
+``flow/pin_table.py`` writes from a finished DEF. A new block places its pins with
+``place_pins`` until they are settled, as the flow of release 1.1 (commit e19a652) did, and
+then writes its own table. ``make check-floorplan``
+and ``make check-floorplan-final`` hold each piece to the reach.
 
 Stage margins
 -------------

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working co
 cases through it. A second review of the plan added cases S1 to S6. Each row gives the case
 that failed, its severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. Rows C1 to C9 came up while the block was closed,
-and rows E1 to E6 while the spare cells were designed and first built (run sp1).
+rows E1 to E6 while the spare cells were designed and first built (run sp1), and rows F1
+to F3 when release 1.1 missed the layer RC arrivals (runs r12, r14, t9, t10 and r16).
 The last column says what the covering test or run has shown: bench results on the frozen RTL
 (ceb838a) and its bench, layout results on run r08 unless another run is named.
 
@@ -353,4 +354,36 @@ The last column says what the covering test or run has shown: bench results on t
        area-weighted k-means; the placer fails if a site is beyond reach.
      - ``make check-spares`` (``spare_reach``), ``flow/spares.py``
      - 19.3 um (r14)
-
+   * - F1
+     - Every scan pin sits on one stretch of the north edge, west of the bank field, while the
+       chains are strips from west to east. The chains of the east field reach their pins by
+       nets of 80 um and more from x1 drivers, which the global route lays on M3 and M4 and
+       the router on M5 and M6 over the banks: ``scan_out[29]`` +7.67% and ``scan_out[28]``
+       +6.98% in the layer RC arrival check (r14).
+     - high
+     - Pins kept at release 1.1's places by the pin table. Each chain starts and ends at the
+       slack-rich flops nearest its pins, with no bank between, and runs out to its strip and
+       back. The wire from each scan pin to its end flop is cut by repeaters into pieces of
+       at most 20 um.
+     - ``make check-floorplan`` and ``check-floorplan-final`` (``scan_ends``), ``make rc-check``
+     - longest piece 18.3 um; no scan port among the 200 worst setup endpoints (r16)
+   * - F2
+     - Timing repair leaves the triangle-setup output paths, which have 100 ps of slack or
+       more, with x1 cells at the ports, whose 10 fF they drive at 160 to 210 ps. The
+       estimate's small excess of wire capacitance on these nets, over and beside the banks,
+       then reads 15 to 20 ps a stage late: ``tri_data[146]`` +7.00% and ``tri_data[203]``
+       +5.05% (r14), ``tri_data[140]`` +4.93% once F1 and F3 were fixed (t9).
+     - medium
+     - The flow's repairs hold every output port to 80 ps of slew at the slow corner.
+     - ``make rc-check``, ``make rc-trace``
+     - largest arrival difference +3.98%, at ``tri_data[153]``, none beyond 4% (r16)
+   * - F3
+     - Only the tree's nets with the spacing rule are held to M6 and M7. The upper nets of
+       the gated subtrees, up to 245 um long, are laid on M3 to M5 by the global route and
+       on M6 and M7 by the router, so the estimate puts 10 to 13 ps too much on every clock
+       path below a gate (``g_gate[10]``, r14).
+     - medium
+     - Every clock net that drives only tree buffers, inverters and clock gates is held to
+       M6 and M7 in every global route and estimate.
+     - ``make rc-trace``, ``make rc-check``
+     - clock share of the worst arrival differences 2 to 4 ps (t9)

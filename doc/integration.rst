@@ -432,6 +432,12 @@ order, length and polarity of every chain. In shift mode ``scan_en`` and ``test_
 1, both clock ports take the shift clock, and the reset synchronizers are bypassed by their
 ports.
 
+From release 1.2 each chain begins and ends at flops near its own pins, and the wire from
+each scan pin to its chain is cut into pieces of at most 20 um by buffers. No pin moved:
+every pin of releases 1.0, 1.1 and 1.2 stands at the same place on the same layer, and no
+pin changed its function. The order and length of the chains changed, so test patterns
+must be generated again from the ``scan_chains.txt`` of the release in use.
+
 Spare cells
 -----------
 

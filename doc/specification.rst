@@ -288,7 +288,31 @@ Scan
 
 Every register except the reset and crossing synchronizers is a mux-D scan flop. There are
 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``), stitched by location after the first global
-placement, each of at most about 600 flops. No chain mixes ``clk_core`` and ``clk_ring``.
+placement, each of at most about 600 flops. Chains 0 to 29 hold the ``clk_core`` flops and
+chains 30 and 31 the ``clk_ring`` flops, and no chain mixes the two. The spare flip-flops are
+on no chain.
+
+Each chain has three parts. Its first flop is the flop of its clock nearest its ``scan_in``
+pin and its last flop the one nearest its ``scan_out`` pin. Only flops whose data input and
+output both have 250 ps of setup slack with ideal clocks may end a chain, and no bank may
+stand between the flop and its pin. The rest of the chain is a vertical strip of its clock's
+flops, taken west to east in chain order, which runs down the strip's west half and up its
+east half. A chain whose strip lies in the bank field therefore runs out from its first flop
+near the north-west pins to the strip and back to its last flop. Since all scan pins stay in
+one stretch of the north edge, only the wire to the strip is long, and that wire is a
+flop-to-flop scan path, which is timed only in shift mode.
+
+The wire between a scan pin and its chain's end flop may be at most 20 um long in each
+piece, counted from pin or cell centre to the next cell centre. A 20 um piece is short
+enough that the two routers' choice of layers moves its delay by about a picosecond, while
+the 84 um net from an x1 driver that ended a chain of release 1.1 was estimated 17.7 ps late
+(run r12). No flop lies within 20 um of the north edge, and the ring domain's flops lie at
+the south edge, so each of these wires is cut into pieces by repeaters (``BUFx2``) placed
+at most 18 um apart on the straight line between pin and flop, moved round the halos of the
+stream buffers, with 2 um of each piece left for legalization. The ``scan_in`` port buffer
+stands next to its pin. The repeaters and the end flops are fixed through the timing-driven
+placement, and the repeaters are marked do-not-touch. ``make check-floorplan`` checks every
+piece on the placed block and ``make check-floorplan-final`` on the finished one.
 
 Floorplan
 ---------
@@ -302,7 +326,15 @@ bank's pins all lie on one vertical edge, so the banks stand in mirrored pairs (
 face two crossbar channels of 20 um, wide enough for their rows to get taps. A strip of
 10 um along the east edge holds the output register, the port buffers and the triangle setup
 pins (M4). The tile job, ring, clock and reset pins are on the south edge and the scan pins
-on the north edge, all on M5.
+on the north edge, all on M5. Every signal pin is placed from the pin table
+(``flow/pins.csv``), which was written from the layout of release 1.1, so that the block
+keeps the abstract of releases 1.0 and 1.1.
+
+The flow's repairs hold every output port to 80 ps of slew at the slow corner, into the
+port's 10 fF. Timing repair otherwise leaves the output paths, which have 100 ps or more of
+slack, with x1 cells at the port. An ``INVx1`` drives the 10 fF at 160 to 210 ps, and the
+global-route estimate of such a stage read 15 to 20 ps slower than extraction (runs r14 and
+t9). The limit is a setting of the flow, not of the block's constraints.
 
 The core is a rectangle of 1.25:1 (width to height). Its area is the standard-cell area of
 the netlist after the scan swap plus the macros (13,483 um\ :sup:`2`), over the starting
@@ -410,7 +442,8 @@ so that an SRAM is clocked slightly earlier than its drivers. An SRAM input need
 50 ps of hold. Clocking the SRAM later than its drivers would widen that window by the same
 amount, while clocking it earlier narrows it at the cost of input setup slack, of which the
 SRAM inputs have more than 250 ps after placement. The upper levels of the tree carry a
-double-spacing rule and are routed on M6 and M7 in every stage. ``scan_en`` has a buffer tree
+double-spacing rule and, with every other clock net that drives only tree buffers, inverters
+and clock gates, are routed on M6 and M7 in every stage. ``scan_en`` has a buffer tree
 of its own.
 
 RTL freeze

@@ -127,3 +127,19 @@ group. Each run also writes two faulty copies of the DEF, one with group 0 remov
 with an input of a spare NAND2 taken off its tie net, and passes only when the check fails
 on each of them at the item that it breaks. The floorplan and scan-shift checks count the
 spare flip-flops apart from the chain flops, and fail if a chain runs through a spare.
+
+The floorplan check's ``scan_ends`` item follows each scan pin's net through buffers and
+inverters to the chain's first or last flop and requires every piece of wire, from pin or
+cell centre to the next cell centre, to be at most 20 um (``SCAN_END_REACH_UM``). It runs on
+the placed block (``make check-floorplan``, in ``make ci``) and on the finished block
+(``make check-floorplan-final``, in ``make signoff``), where the hold buffers have been
+added. It was seen to fail on release 1.1's finished layout, whose chains reach their pins
+in single pieces of 37 to 46 um (scan_in[0] 43.2 um, scan_out[0] 45.7 um), and to pass on
+trial t10 (longest piece 18.3 um). On the finished block the placed-utilization item counts
+filler cells as free sites.
+
+``make rc-trace RC_DATABASE=... RC_TRACE_ENDPOINTS="..."`` sets the worst setup path to each
+named endpoint under extraction beside the same path under the global-route estimate, stage
+by stage, with each net's length by layer in the global and the detailed route. It reads the
+extraction of the last ``rc-check`` on the same database. The delay of a stage includes the
+wire delay from the net before it, so a late wire shows on the stage after its net.

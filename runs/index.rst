@@ -240,3 +240,25 @@ the paths, the diagnosis and what followed.
      - 0
      - 59,733 synthesized, 71,157 placed
      - 10,719
+   * - t9, t10 chain ends and layer RC trials (record r16)
+     - ceb838a, flow of 437230e without the end flops' slack condition and the output slew
+       limit (t9) and with them (t10)
+     - finished block and ``rc-check``; t10 adopted
+     - +132.2 (t9), +128.6 (t10) (flow)
+     - 0
+     - +12.5, +14.1 at FF (flow)
+     - 0
+     - not run
+     - not counted
+     - not counted
+   * - r16 release 1.2, clean ``make signoff --record``
+     - ceb838a, flow of 81bf74e
+     - sign-off PASS (28, lock compared); every project step passed, ``rc-check`` included;
+       a first run of d82c520 was stopped at gate-level simulation (net names)
+     - +141.5 (sign-off)
+     - 0
+     - +13.5 at FF
+     - 0
+     - 0
+     - 59,733 synthesized, 71,539 placed
+     - 10,743
