@@ -262,3 +262,13 @@ the paths, the diagnosis and what followed.
      - 0
      - 59,733 synthesized, 71,539 placed
      - 10,743
+   * - r17 release run on r16's build
+     - ceb838a, flow of 81bf74e
+     - sign-off ``--release``, PASS (29), record within 2% of r16
+     - +141.5 (sign-off)
+     - 0
+     - +13.5 at FF
+     - 0
+     - 0
+     - 59,733 synthesized, 71,539 placed
+     - 10,743
