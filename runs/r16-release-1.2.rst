@@ -242,8 +242,8 @@ modes unless a mode is named; skew is that of ``clk_core`` at SS on the finished
 Causes of the changes beyond 2%:
 
 * Setup in the functional mode. The tree stage's finishing repair pass, which found no
-  violation, was taken back on 1.2's placement ("The repair is taken back (WNS 98.501 ...)",
-  as on 1.0's), where 1.1 had kept it. That pass had moved the cells of the worst paths to
+  violation, was taken back on 1.2's placement, as on 1.0's, where 1.1 had kept it (the
+  repair's line is in ``tools/logs/r16.txt``). That pass had moved the cells of the worst paths to
   SLVT. At SS the worst path is now ``g_level[5].u_buffer.head_slot[0][40]`` to
   ``g_level[4].u_buffer.head_slot[1][48]``. Timed on each finished layout with its own
   extraction, it has 20 cells after the flop and +364.9 ps in 1.1, 16 of them SLVT, and 22
