@@ -272,3 +272,13 @@ the paths, the diagnosis and what followed.
      - 0
      - 59,733 synthesized, 71,539 placed
      - 10,743
+   * - t11 release 1.2's flow at four threads (record r16)
+     - ceb838a, flow of 81bf74e
+     - finished block; DEF byte for byte equal to r16's
+     - +128.6 (flow)
+     - 0
+     - +14.1 at FF (flow)
+     - 0
+     - not run
+     - 71,539 placed
+     - 10,743

@@ -399,6 +399,8 @@ Own checks
 What was not run
 ----------------
 
-The views were not compared with release 1.1's beyond ``check-abstract``. The flow was not
-tried at four threads. Shift-mode power was not measured. The hold-buffer and skew changes
+The views were not compared with release 1.1's beyond ``check-abstract``. At four threads
+(trial t11: ``make floorplan place cts route final THREADS=4`` from r16's netlist and kit,
+5 minutes) the flow gave the same stage lines and a finished DEF byte for byte equal to
+r16's; sign-off was not run on it. Shift-mode power was not measured. The hold-buffer and skew changes
 were not traced path by path.
