@@ -31,9 +31,10 @@ check-floorplan: $(LAYOUT)/place_detailed.odb
 	  --outline $(LAYOUT)/outline.json
 
 # the same targets on the finished block, where repairs, hold buffers and the tree have been added
+FINAL_DEF ?= $(LAYOUT)/final.def
 check-floorplan-final:
-	@test -f $(LAYOUT)/final.def || { echo "check-floorplan-final: no $(LAYOUT)/final.def"; exit 1; }
-	python3 scripts/check_floorplan.py --def $(LAYOUT)/final.def --kit $(KIT_TCL) \
+	@test -f $(FINAL_DEF) || { echo "check-floorplan-final: no $(FINAL_DEF)"; exit 1; }
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --kit $(KIT_TCL) \
 	  --outline $(LAYOUT)/outline.json
 
 # the outline was fixed at RTL freeze (flow/outline.json); floorplan.py still derives one from

@@ -67,6 +67,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spares that a metal-only change uses, marked apart from the groups
+set used_spares {}
+if { [info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne "" } {
+  set stream [open $::env(USED_SPARES)]
+  gets $stream
+  while { [gets $stream line] >= 0 } {
+    set inst [$block findInst [lindex [split $line ,] 0]]
+    if { $inst == "NULL" } {
+      error "used spare [lindex [split $line ,] 0] is not in the layout"
+    }
+    lappend used_spares [$inst getName]
+    set box [$inst getBBox]
+    gui::add_label [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] "x" center red 16
+  }
+  close $stream
+}
+
 # macros by function
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] ne "BLOCK" } {
@@ -130,6 +147,7 @@ dict for {group xs} $pin_x {
 add_text $die_right [expr { $die_bottom - $gap - $line_height }] "top right" white [list \
   "L0 to L7: stream buffers of levels 0 to 7" "bank 0 to 7: vertex banks" \
   [format "green: standard cells, yellow +: %d spare-cell groups" $spare_groups] \
+  {*}[expr { [llength $used_spares] ? [list [format "red x: %d spare cells in use" [llength $used_spares]]] : {} }] \
   [format "die %.1f x %.1f um" [expr { $die_right - $die_left }] [expr { $die_top - $die_bottom }]]]
 
 # the offscreen viewer has no window to fit, so the area is given; save_image only warns

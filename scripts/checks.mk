@@ -13,6 +13,8 @@ CHECK_SPEF ?= $(BUILD)/layout/final.spef
 CHECK_SDC ?= constraints/blm_func.sdc
 CHECK_CHAINS ?= $(BUILD)/layout/scan_chains.txt
 CHECK_KIT ?= $(BUILD)/kit
+CHECK_PACKAGE ?= rtl/blm_pkg.sv
+CHECK_BENCH ?= tb/blm_tb.sv
 CHECKS_BUILD := $(BUILD)/checks
 
 # the simulator runs on one thread and builds on THREADS
@@ -51,7 +53,7 @@ check-hold-area:
 check-idle-power: $(CELL_MODELS)
 	python3 scripts/idle_power/check_idle_power.py --netlist $(CHECK_NETLIST) --database $(CHECK_DATABASE) \
 	  --spef "$(CHECK_SPEF)" --sdc $(CHECK_SDC) --kit-tcl $(CHECK_KIT)/kit.tcl \
-	  --sources rtl/blm_pkg.sv $(CELL_MODELS) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) tb/blm_tb.sv \
+	  --sources $(CHECK_PACKAGE) $(CELL_MODELS) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) \
 	  --wrapper scripts/idle_power/power_tb.sv --power-tcl scripts/idle_power/power.tcl \
 	  --simulator "$(SIM_RUN) $(SIM_OPTIONS)" --traced-simulator "$(SIM_RUN) $(SIM_OPTIONS) $(SIM_TWO_STATE)" \
 	  --threads $(THREADS) --build $(CHECKS_BUILD)/idle_power
@@ -86,7 +88,7 @@ $(MERGE_ADDED)/Vbench: $(MERGE_SOURCES) $(MERGE_ADDED)/blm_merge_tree.sv $(MERGE
 
 # passes only when the RTL passes and the copy with added stages fails on the latency
 check-merge-latency: $(MERGE_BUILD)/rtl/Vbench
-	@timeout 60 ./$< > $(MERGE_BUILD)/rtl/run.log 2>&1; status=$$?; \
+	@timeout 60 $(abspath $<) > $(MERGE_BUILD)/rtl/run.log 2>&1; status=$$?; \
 	grep -E '^(level|FIGURE|BENCH)' $(MERGE_BUILD)/rtl/run.log; \
 	last=$$(grep -v '^- ' $(MERGE_BUILD)/rtl/run.log | tail -1); \
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(MERGE_BUILD)/rtl/run.log \
@@ -96,7 +98,7 @@ check-merge-latency: $(MERGE_BUILD)/rtl/Vbench
 	exit $$status
 
 check-merge-latency-negative: $(MERGE_ADDED)/Vbench
-	@timeout 60 ./$< > $(MERGE_ADDED)/run.log 2>&1; status=$$?; \
+	@timeout 60 $(abspath $<) > $(MERGE_ADDED)/run.log 2>&1; status=$$?; \
 	grep -E '^(FIGURE|BENCH)' $(MERGE_ADDED)/run.log | sed 's/^/added stages: /'; \
 	if [ $$status -ne 0 ] && [ "$$(grep -c 'BENCH FAIL' $(MERGE_ADDED)/run.log)" -eq 1 ] \
 	  && grep -q 'BENCH FAIL.*merge latency' $(MERGE_ADDED)/run.log; then \
@@ -105,7 +107,11 @@ check-merge-latency-negative: $(MERGE_ADDED)/Vbench
 
 # spare cells: the layout must pass, and two faulty copies of it must fail on the item they break
 SPARE_BUILD := $(CHECKS_BUILD)/spares
-SPARE_CHECK = python3 scripts/spares/check_spares.py --kit $(CHECK_KIT)/kit.tcl --chains $(CHECK_CHAINS)
+SPARE_USED ?=
+SPARE_CHECK = python3 scripts/spares/check_spares.py --kit $(CHECK_KIT)/kit.tcl --chains $(CHECK_CHAINS) \
+  $(if $(SPARE_USED),--used $(SPARE_USED))
+# the used spare whose line the negative run takes off the list
+SPARE_UNLISTED ?= $(if $(SPARE_USED),$(shell awk -F, 'NR == 2 { print $$1 }' $(SPARE_USED)))
 
 define spare_check
 	@test -f $(1) || { echo "check-spares: no $(1)"; exit 1; }
@@ -121,6 +127,14 @@ define spare_check
 	       test $$? -ne 0 && grep -q '^FAIL spare_tied' $(SPARE_BUILD)/untied.log; } \
 	  && echo "check-spares: an untied input fails as required" \
 	  || { echo "check-spares: an untied input did not fail on spare_tied"; status=1; }; \
+	if [ -n "$(SPARE_USED)" ]; then \
+	  awk -F, '$$1 != "$(SPARE_UNLISTED)"' $(SPARE_USED) > $(SPARE_BUILD)/unlisted.csv; \
+	  python3 scripts/spares/check_spares.py --kit $(CHECK_KIT)/kit.tcl --chains $(CHECK_CHAINS) \
+	    --used $(SPARE_BUILD)/unlisted.csv --def $(1) > $(SPARE_BUILD)/unlisted.log; \
+	  test $$? -ne 0 && grep -q '^FAIL spare_tied.*$(SPARE_UNLISTED)/' $(SPARE_BUILD)/unlisted.log \
+	    && echo "check-spares: a used spare left off the list fails as required" \
+	    || { echo "check-spares: a used spare left off the list did not fail on spare_tied"; status=1; }; \
+	fi; \
 	exit $$status
 endef
 

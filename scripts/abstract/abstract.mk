@@ -23,6 +23,21 @@ check-abstract: check-abstract-flat
 	  $(foreach corner,$(ABSTRACT_CORNERS),--lib $(corner)=$(ABSTRACT_VIEWS)/blm_$(corner).lib) \
 	  --report $(ABSTRACT_BUILD)/abstract.txt --table $(ABSTRACT_BUILD)/abstract.rst
 	$(ABSTRACT_NEGATIVE)
+	$(if $(ABSTRACT_LEF_BASE),$(ABSTRACT_LEF_COMPARE))
+
+# a metal-only revision keeps the abstract of its base release: the LEF must equal it, and a copy
+# with one pin moved must not
+ABSTRACT_LEF_BASE ?=
+define ABSTRACT_LEF_COMPARE
+@mkdir -p $(ABSTRACT_BUILD)/negative
+awk '/^ *PIN / { pin = 1 } pin && /RECT/ && !done { $$2 = $$2 + 0.001; done = 1 } { print }' \
+  $(ABSTRACT_VIEWS)/blm.lef > $(ABSTRACT_BUILD)/negative/blm.lef
+@if $(ABSTRACT_CHECK) lef --lef $(ABSTRACT_BUILD)/negative/blm.lef --base $(ABSTRACT_LEF_BASE) \
+  > $(ABSTRACT_BUILD)/negative/moved_pin.log 2>&1; then \
+  echo "check-abstract: a LEF with one pin moved passed against the base"; exit 1; fi
+grep -F "differs" $(ABSTRACT_BUILD)/negative/moved_pin.log
+$(ABSTRACT_CHECK) lef --lef $(ABSTRACT_VIEWS)/blm.lef --base $(ABSTRACT_LEF_BASE)
+endef
 
 check-abstract-flat:
 	@test -n "$(strip $(ABSTRACT_TIMER))" || { echo "check-abstract: no timer, include flow/layout.mk or set ABSTRACT_TIMER"; exit 1; }

@@ -495,6 +495,47 @@ def strip(args):
     print(f"{args.out}: {args.lib} without the {len(pins[args.pin]['timing_lines'])} timing groups of {args.pin}")
 
 
+def lef_parts(path):
+    """A LEF abstract as its pin blocks by name and the rest of its lines, without comments."""
+    pins = {}
+    rest = []
+    current = None
+    for line in path.read_text().splitlines():
+        if line.startswith("#"):
+            continue
+        words = line.split()
+        if current is None and words[:1] == ["PIN"]:
+            current = words[1]
+            pins[current] = []
+        if current is None:
+            rest.append(line)
+        else:
+            pins[current].append(line)
+            if words[:2] == ["END", current]:
+                current = None
+    if current is not None:
+        raise CheckError(f"{path}: pin {current} has no END")
+    if not pins:
+        raise CheckError(f"{path}: no pin")
+    return pins, rest
+
+
+def same_lef(args):
+    """The abstract equals the base release's, pin by pin in any order."""
+    pins, rest = lef_parts(args.lef)
+    base_pins, base_rest = lef_parts(args.base)
+    problems = [f"pin {name} only in {args.base}" for name in sorted(set(base_pins) - set(pins))]
+    problems += [f"pin {name} only in {args.lef}" for name in sorted(set(pins) - set(base_pins))]
+    problems += [f"pin {name} differs" for name in sorted(set(pins) & set(base_pins)) if pins[name] != base_pins[name]]
+    if rest != base_rest:
+        problems.append("the lines outside the pins (size, obstructions) differ")
+    for problem in problems[:10]:
+        print(f"check-abstract: {problem}")
+    if problems:
+        raise CheckError(f"{args.lef} differs from {args.base} in {len(problems)} places")
+    print(f"check-abstract: {args.lef} equals {args.base}: {len(pins)} pins, {len(rest)} other lines")
+
+
 def corner_files(items, option):
     files = {}
     for item in items:
@@ -517,11 +558,17 @@ def main():
     cut.add_argument("--lib", type=pathlib.Path, required=True)
     cut.add_argument("--pin", required=True)
     cut.add_argument("--out", type=pathlib.Path, required=True)
+    lef = commands.add_parser("lef")
+    lef.add_argument("--lef", type=pathlib.Path, required=True)
+    lef.add_argument("--base", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
     try:
         if args.command == "strip":
             strip(args)
+            return 0
+        if args.command == "lef":
+            same_lef(args)
             return 0
         args.lib = corner_files(args.lib, "--lib")
         args.flat = corner_files(args.flat, "--flat")

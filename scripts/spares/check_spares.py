@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import csv
 import pathlib
 import re
 import sys
@@ -69,7 +70,16 @@ def main():
     parser.add_argument("--kit", required=True, help="kit.tcl of the technology set-up")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--chains", help="scan_chains.txt of the stitch")
+    parser.add_argument("--used", help="CSV of the spares that a metal-only change uses (column instance)")
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        with open(args.used) as stream:
+            used = {row["instance"] for row in csv.DictReader(stream)}
+        if not used:
+            print("FAIL spare_used: %s lists no spare" % args.used)
+            return 1
 
     settings = read_settings(args.config)
     cells = settings["SPARE_CELLS"].split()
@@ -129,8 +139,15 @@ def main():
     driving = []
     foreign = []
     flops = []
+    still_tied = []
     for index, members in sorted(groups.items()):
         for name, component in sorted(members.items()):
+            if name in used:
+                tie_nets = {"spare_g%03d_lo" % index, "spare_g%03d_hi" % index}
+                pins = [pin for (inst, pin), net in net_of.items() if inst == name and net not in tie_nets]
+                if not pins:
+                    still_tied.append(name)
+                continue
             master = masters.get(component["master"])
             if master is None:
                 untied.append("%s: no LEF for %s" % (name, component["master"]))
@@ -171,6 +188,12 @@ def main():
                 "tie nets reach their own group alone")
     checks.item("spare_outputs_open", spare_count > 0 and not driving,
                 "; ".join(driving[:5]) or "no spare output drives a net")
+    if args.used:
+        unknown = sorted(used - set(components))
+        checks.item("spare_used", not unknown and not still_tied,
+                    "; ".join((["not in the layout: %s" % ", ".join(unknown[:5])] if unknown else [])
+                              + (["listed but still tied: %s" % ", ".join(still_tied[:5])] if still_tied else []))
+                    or "%d listed spares in use, left out of the checks above" % len(used))
 
     # flip-flops: the ungated root clock, scan enable and input tied low, on no chain
     driver = {}
