@@ -48,7 +48,7 @@ bench: bench-build
 	@status=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | sed 's/+/ +/g'); name=$$(echo $$run | sed 's/^+//; s/+/,/g; s/=/_/g'); \
 	  start=$$(date +%s.%N); \
-	  ./$(VERILATOR_BIN) $$args $(PERIOD_ARG) > $(TB_BUILD)/runs/$$name.log 2>&1; \
+	  $(abspath $(VERILATOR_BIN)) $$args $(PERIOD_ARG) > $(TB_BUILD)/runs/$$name.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $(TB_BUILD)/runs/$$name.log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TB_BUILD)/runs/$$name.log; then \
