@@ -86,4 +86,4 @@ reason = "the core reloads the holding register only after the acknowledge has f
 start = "$build/layout/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "revision 2 is a metal-only change on release 1.2: spare gates already placed make first_of_tile and the new ID, wired on M2 to M4, so cells, clock tree, pins and everything from V4 up stay as 1.2 left them"
+reason = "revision 2 is a metal-only change on release 1.2: spare gates already placed make first_of_tile and the new ID, wired on M1 to M4, so cells, clock tree, pins and everything from V4 up stay as 1.2 left them"
