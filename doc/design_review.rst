@@ -6,7 +6,9 @@ cases through it. A second review of the plan added cases S1 to S6. Each row giv
 that failed, its severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. Rows C1 to C9 came up while the block was closed,
 rows E1 to E6 while the spare cells were designed and first built (run sp1), and rows F1
-to F3 when release 1.1 missed the layer RC arrivals (runs r12, r14, t9, t10 and r16).
+to F3 when release 1.1 missed the layer RC arrivals (runs r12, r14, t9, t10 and r16), and
+rows ECO1 to ECO3 from the review of the plan for the metal-only revision of release 1.3
+(run r18).
 The last column says what the covering test or run has shown: bench results on the frozen RTL
 (ceb838a) and its bench, layout results on run r08 unless another run is named.
 
@@ -387,3 +389,43 @@ The last column says what the covering test or run has shown: bench results on t
        M6 and M7 in every global route and estimate.
      - ``make rc-trace``, ``make rc-check``
      - clock share of the worst arrival differences 2 to 4 ps (t9)
+   * - ECO1
+     - The plan put ``first_of_tile`` in a spare flip-flop on the ungated ``clk_core`` root,
+       while the patched RTL's register sits in the assembly unit on the gated clock of
+       ``g_gate[10]``. From a start state with the gate's enable at 0, an accepted END at the
+       port and the flag at 0, the RTL holds 0 and such a netlist loads 1, so equivalence
+       fails register by register, and the held clock tree cannot move the flop. The plan
+       also took ``tri_data[433]`` for a constant, while synthesis keeps ``head[433]`` behind
+       the port driver.
+     - high
+     - ``head[433]`` is reused: only its D input is rewired, through five gates of group 72,
+       and the patched RTL computes the flag in that bit of the head register. No spare
+       flip-flop, scan splice or tree change. The unread bit 433 of the bus and store
+       registers is kept by the patched RTL, as the layout keeps its cells.
+     - sign-off ``equiv`` and ``gatesim`` on the ECO netlist, ``frozen`` (clock tree,
+       placement), ``make rev2-mutants``
+     - equiv and gatesim passed, frozen 17 of 17, 44 of 44 mutants caught (r18)
+   * - ECO2
+     - Nets that the change touches carry 1.2 wiring on M5 and M6 (r16's trace shows 20 to
+       24 um on M6 on the head register's nets). An incremental round deletes and reroutes
+       each touched net and moves neighbours and clock trunks, so M5 and M6 change and the
+       revision pays for extra reticles.
+     - high
+     - Routing in a scratch session from the patched DEF, with every other net held as
+       special wiring; each touched net keeps its wiring and gets a branch on M2 to M4 from
+       its nearest pin; only nets whose wiring lies on M1 to M4 lose it; the result is
+       spliced into the patched DEF. The freeze check holds V4 to M9.
+     - sign-off ``frozen`` (layers V4 to M9), ``make eco-report`` (GDS layers that differ)
+     - V4 to M9 unchanged; the GDS differs on M1 to M4 and V1 to V3 alone (r18)
+   * - ECO3
+     - ``check-spares`` fails ``spare_tied`` and ``spare_outputs_open`` on every used spare,
+       so ``make signoff`` cannot pass its own steps on the ECO database while the scripts
+       stay frozen.
+     - medium
+     - ``eco/spares.csv`` lists the spares that the change uses. The spare check reads it on
+       the ECO database, leaves those cells out, checks every other spare as before, and
+       fails a listed spare that is still tied.
+     - ``make checks`` in ``make signoff`` (``check-spares`` with the list, and its negative
+       run with one used spare left off the list)
+     - 7 of 7 items passed; the list without ``spare_g072_nand2x1_0`` fails on
+       ``spare_tied`` (r18)

@@ -450,6 +450,21 @@ at TT while the block is idle (run r12). They are on no scan chain and are missi
 ``scan_chains.txt``. A chip-level ECO that uses a spare flip-flop must add it to a chain in
 metal if scan coverage of its logic is needed.
 
+Revision 2
+----------
+
+Release 1.3 carries interface revision 2 (``first_of_tile`` on ``tri_data[433]``, ``ID``
+0x424C4D02), made in the metal layers on release 1.2's base layers. Integration with 1.2
+carries over unchanged: no port, pin, pin shape or pin order moved, and the outline, the
+clock tree, the scan chains and ``scan_chains.txt`` are those of 1.2. The LEF abstract equals
+1.2's pin by pin. The GDS, netlist, SPEF and Liberty views are rebuilt from the ECO
+database, and their timing arcs are 1.2's but for the paths of ``tri_data[433]`` and of the
+ring slot. A chip that takes 1.3 in place of 1.2 changes the masks M1 to M4 and V1 to V3 of
+the block and nothing above.
+
+Eight spare gates are in use (``eco/spares.csv``), in groups 72 and 3, and the 94 other
+groups and the unused cells of groups 72 and 3 stay free for later changes.
+
 Software
 --------
 

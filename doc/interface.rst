@@ -6,6 +6,26 @@ It is complete enough to verify the block from its ports. Internal structure is 
 specification and is not needed here, with one exception: the peak rate and the latency
 figures name the conditions under which they hold.
 
+The interface has two revisions, which differ in two places only. Revision 1 is that of
+releases 1.0 to 1.2, and revision 2 that of release 1.3. The low byte of ``ID`` gives the
+revision, so software reads ``ID`` before it relies on ``first_of_tile``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 1 (1.0 to 1.2)
+     - Revision 2 (1.3)
+   * - ``tri_data[433]``
+     - reserved, 0
+     - ``first_of_tile``
+   * - ``tri_data[447:434]``
+     - reserved, 0
+     - reserved, 0
+   * - ``ID`` (0x00)
+     - 0x424C4D01
+     - 0x424C4D02
+
 Ports
 -----
 
@@ -366,10 +386,21 @@ Triangle setup transfers
      - ``seq_error``
      - see Output order
      - 0
-   * - 447:433
+   * - 433
+     - ``first_of_tile`` (revision 2; reserved and 0 in revision 1)
+     - 1 on the tile's first transfer, else 0
+     - 1 for a tile with no primitives, else 0
+   * - 447:434
      - reserved
      - 0
      - 0
+
+``first_of_tile`` is 1 on the first transfer after a core reset and on the first transfer
+after each end-of-tile transfer, and 0 on every other transfer. A tile with no primitives
+sends only its END, which is then the tile's first transfer and carries 1 together with
+``end_of_tile``. Like the rest of ``tri_data``, the bit is stable while ``tri_valid`` is high
+and ``tri_ready`` is low. A core reset while a transfer waits drops that transfer, and the
+next transfer carries 1.
 
 When ``fill_error`` is set the three positions are undefined. A fill with an error response
 on any beat marks the whole vertex block. The cache never keeps such a block, so every
@@ -449,7 +480,7 @@ refused as given under Configuration.
    * - 0x00
      - ``ID``
      - RO
-     - 0x424C4D01
+     - 0x424C4D02 in revision 2, 0x424C4D01 in revision 1; the low byte is the revision
    * - 0x01
      - ``CONTROL``
      - RW

@@ -143,3 +143,64 @@ named endpoint under extraction beside the same path under the global-route esti
 by stage, with each net's length by layer in the global and the detailed route. It reads the
 extraction of the last ``rc-check`` on the same database. The delay of a stage includes the
 wire delay from the net before it, so a late wire shows on the stage after its net.
+
+Revision 2
+----------
+
+Revision 2 is verified on the patched copy that ``make rev2-src`` builds under
+``build/rev2/src``. The patched model sets ``first_of_tile`` on the first transfer of every
+tile, and the patched bench compares it, with bits 447:434 at 0, on every transfer of every
+run. Every read of ``ID`` expects 0x424C4D02, written out in the bench rather than taken from
+the package, so a wrong ``BLOCK_ID`` fails. The run count stays at twelve, and the new cases
+are folded into three runs, none of which lost a case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Added
+   * - ``reset_core``
+     - three core resets while triangle setup holds a transfer: on a primitive with eight
+       more transfers of its tile behind it, on a tile's first transfer, and on the END of a
+       tile with primitives
+   * - ``backpressure``
+     - ``tri_ready`` held low on a waiting END and after each accepted END, so the next
+       tile's first transfer waits across the tile boundary (case setting ``boundary_hold``)
+   * - ``errors``
+     - requires tiles back to back (a first transfer accepted the cycle after an END) and an
+       empty tile
+
+The first transfer after reset and after each END is checked in every run, and each run
+fails if the case that it was given did not happen. The patched bench passes its twelve runs
+on the patched RTL and fails all twelve on the frozen RTL (``ID`` reads 0x424c4d01) and on the
+frozen RTL with only ``BLOCK_ID`` raised (``first_of_tile`` 0 on the first transfer). The
+frozen bench still passes on the frozen RTL.
+
+``make rev2-mutants`` applies 44 hand-written mutants of the new logic, one at a time, to
+copies of the patched RTL and runs the patched bench on each until a run fails or times out
+(120 s). They are the reset value and the lost reset of the flag, the flag loaded on
+``tri_valid`` alone, on ``tri_ready`` alone or on the head's load enable, the load inverted,
+stuck at 0 or 1 or taken from the entry that comes in, the hold cleared or set, the flag
+moved to bit 447, and each of the 32 bits of ``ID``. All 44 are caught, most by
+``reset_core``. ``make ci-rev2`` runs the sign-off command's lock, design and bench checks on
+the patched copy and the mutants, and is part of ``make ci``. Coverage and the drawn mutants
+of the whole patched design are judged in the full sign-off run.
+
+The ECO database is checked by the same project steps as 1.2's, with three additions:
+
+* ``make eco-start`` compares 1.2's finished DEF with the checksum that run r16 recorded
+  (``eco/start.sha256``) before the change starts, and requires a copy with one coordinate
+  changed to fail the same comparison.
+* ``make check-spares`` reads ``eco/spares.csv`` on the ECO database (``SPARE_USED``), leaves
+  the listed spares out of the tie and open-output items, checks every other spare as before,
+  and fails a listed spare that is still tied. Its third negative run takes one used spare off
+  the list and must fail on ``spare_tied``.
+* ``make check-abstract`` also compares 1.3's LEF with 1.2's pin by pin (the writer orders the
+  supply pins differently after a DEF is read), and requires a copy with one pin moved to
+  fail.
+
+``make eco-report`` lists the used spares with the distance to what they drive, the new
+wiring of each changed net by layer, and the GDS layers that differ from 1.2's. The layer RC
+fit and check time the flow's own global routes against extraction, and the spliced database
+has none, so ``make signoff`` runs them on 1.2's database. The 24 changed nets are judged
+only by sign-off's extracted timing.
