@@ -181,3 +181,17 @@ cost against the tree stage's setup margin (20 um here, see the specification's 
 chapter), run the placement once, and read the placer's line (message FLW-0944) for the
 number of covering groups, then add about a third for the logic. ``make check-spares`` holds
 the result to the settings.
+
+Metal-only changes
+------------------
+
+The stage in ``eco/`` carries over as the way to change a finished block in metal. Its
+splice (``eco/splice.py``) and finishing session (``eco/finish.tcl``) work on any block, and
+the scratch routing session (``eco/route.tcl``) needs only the route list that an edit
+writes. The edit (``eco/edit.tcl``) and the used-spare list are the block's own. A later
+block starts the stage from its own finished DEF, recorded by checksum, and keeps the rules
+that release 1.3 of this block followed: no cell added, removed, moved or resized, every net
+that the change does not route held as special wiring, branches of touched nets from their
+nearest pin on M2 to M4, and wiring removed only where it lies on M1 to M4. A database read
+from the spliced DEF has no global routes, so the layer RC check of such a release runs on
+its base database.

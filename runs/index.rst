@@ -282,3 +282,24 @@ the paths, the diagnosis and what followed.
      - not run
      - 71,539 placed
      - 10,743
+   * - r18 release 1.3, clean ``make signoff --record``
+     - ceb838a with ``eco/revision2.patch``, flow of 1b9209e
+     - 1.2 rebuilt (DEF equal to r16's), metal-only change, sign-off PASS (29, ``frozen``,
+       ``equiv``, ``gatesim`` judged); every project step passed
+     - +141.5 (sign-off)
+     - 0
+     - +13.5 at FF
+     - 0
+     - 0
+     - 59,119 synthesized (patched RTL), 71,539 placed, none added
+     - 10,743
+   * - r19 release run on r18's build
+     - ceb838a with ``eco/revision2.patch``, flow of 1b9209e
+     - sign-off ``--release``, PASS (30), record within 2% of r18
+     - +141.5 (sign-off)
+     - 0
+     - +13.5 at FF
+     - 0
+     - 0
+     - 71,539 placed
+     - 10,743
