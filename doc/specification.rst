@@ -524,7 +524,7 @@ Group 72 is the group nearest ``head[433]`` (7 um), and group 3 the one nearest 
 slot's low bits (9 um). No spare flip-flop, buffer or tie cell is used, so no chain and no
 tree changes. ``eco/spares.csv`` lists the eight spares with their functions. The inputs come
 from the nearest pin of each existing net: not ``tri_valid`` and ``end_of_tile`` from about
-100 um and 84 um away, the synchronized reset from a buffer of the reset tree 81 um away,
+100 um and 84 um away, the synchronized reset (not reset) from a pin of one of its buffered nets 81 um away,
 and the rest from within 17 um.
 
 Layout
