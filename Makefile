@@ -14,22 +14,21 @@ include flow/finish.mk
 include flow/rc/rc.mk
 include scripts/checks.mk
 include scripts/abstract/abstract.mk
-include eco/sources.mk
-include eco/eco.mk
+include scripts/mutants/revision2.mk
 
-.PHONY: help check-setup ci-signoff equiv-place early ci signoff picture picture-rev2
+.PHONY: help check-setup ci-signoff equiv-place early ci signoff picture
 
 help:
 	@echo "set-up:    check-setup"
 	@echo "test:      ci bench bench-sim xcheck"
 	@echo "flow:      synth equiv-synth floorplan place cts route final gds views flow-ci equiv-place"
-	@echo "sign-off:  early early-ci signoff (release 1.3) signoff-1.2"
-	@echo "1.3:       rev2-src rev2-bench rev2-mutants ci-rev2 rev2-synth eco eco-start eco-report rev2-views"
+	@echo "sign-off:  early early-ci signoff"
+	@echo "mutants:   revision2-mutants (first_of_tile and the ID)"
 	@echo "checks:    checks check-scan check-vt check-hold-area check-idle-power check-merge-latency"
 	@echo "           check-spares check-spares-placed check-floorplan check-floorplan-final check-abstract"
 	@echo "           rc-fit rc-check rc-table"
 	@echo "reports:   report-paths rc-trace"
-	@echo "pictures:  picture picture-rev2"
+	@echo "pictures:  picture"
 
 # every tool and file that the targets use, besides the team's own tools
 FLOW_HOME ?= /opt/orfs/flow
@@ -66,16 +65,8 @@ picture: flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(abspath doc/images/layout.png) \
 	  openroad -gui -exit -no_splash -no_settings -threads $(THREADS) -log $(BUILD)/layout/picture.log flow/picture.tcl
 
-# the same of release 1.3, with the spares that it uses marked
-picture-rev2: flow/picture.tcl eco/spares.csv
-	@test -f $(REV2_LAYOUT)/final.def || { echo "picture-rev2: no $(REV2_LAYOUT)/final.def, make eco first"; exit 1; }
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(abspath doc/images/layout.png) LAYOUT_DIR=$(abspath $(REV2_LAYOUT)) \
-	  USED_SPARES=$(abspath eco/spares.csv) openroad -gui -exit -no_splash -no_settings -threads $(THREADS) \
-	  -log $(REV2_LAYOUT)/picture.log flow/picture.tcl
-
 # every CI step, counted; a step that fails does not stop the others
-CI_STEPS := ci-signoff check-merge-latency flow-ci equiv-place early-ci check-floorplan check-spares-placed ci-rev2
+CI_STEPS := ci-signoff check-merge-latency flow-ci equiv-place early-ci check-floorplan check-spares-placed revision2-mutants
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -66,45 +66,29 @@ $(VIEWS)/timing_views.sdc: $(SDC_FILE)
 $(VIEWS)/blm_%.lib $(VIEWS)/blm_%.spef: $(LAYOUT)/final.odb flow/views.tcl $(VIEWS)/timing_views.sdc
 	VIEW=$* VIEW_SDC=$(abspath $(VIEWS)/timing_views.sdc) $(VIEW_RUN) -log $(VIEWS)/$*.log flow/views.tcl
 
-# sign-off from a clean build folder: 1.2 rebuilt from the frozen design, release 1.3 made on it
-# by the metal-only change, then sign-off and the project's own checks on 1.3; every step runs
-# and is reported, and the target fails if any failed
-# The layer RC fit and check time the flow's own global routes against extraction, and the
-# spliced database of 1.3 has none, so they run on 1.2's database, which 1.3 keeps but for 24 nets.
+# sign-off from a clean build folder: the flow, sign-off and the project's own checks on the same
+# layout; every step runs and is reported, and the target fails if any failed
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
+# The abstract must keep release 1.3's pins: check-abstract compares the LEF with 1.3's, pin by pin.
 SIGNOFF_ARGS ?=
-REV2_CONFIG := signoff/blm_rev2.toml
-REV2_CHECKS = CHECK_NETLIST=$(REV2_LAYOUT)/final.v CHECK_DATABASE=$(REV2_LAYOUT)/final.def \
-  CHECK_SPEF=$(REV2_LAYOUT)/final.spef SPARE_USED=eco/spares.csv CHECK_PACKAGE=$(REV2_SRC)/rtl/blm_pkg.sv \
-  CHECK_BENCH=$(REV2_SRC)/tb/blm_tb.sv
-SIGNOFF_STEPS = "signoff run $(REV2_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/rev2" \
-  "$(MAKE) --no-print-directory eco-report" \
-  "$(MAKE) --no-print-directory report-paths PATHS_RUN=$(BUILD)/signoff/rev2 $(REV2_CHECKS)" \
-  "$(MAKE) --no-print-directory checks $(REV2_CHECKS)" \
-  "$(MAKE) --no-print-directory check-floorplan" \
-  "$(MAKE) --no-print-directory check-floorplan-final FINAL_DEF=$(REV2_LAYOUT)/final.def" \
-  "$(MAKE) --no-print-directory check-abstract ABSTRACT_VIEWS=$(REV2_VIEWS) ABSTRACT_LEF_BASE=$(VIEWS)/blm.lef" \
-  "$(MAKE) --no-print-directory rc-fit RC_DATABASE=$(LAYOUT)/final.odb" \
-  "$(MAKE) --no-print-directory rc-check RC_DATABASE=$(LAYOUT)/final.odb"
-
-# release 1.2 alone, as it was signed off
-SIGNOFF_STEPS_1V2 = "signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/blm" \
+LEF_BASE := scripts/abstract/release-1.3.lef
+SIGNOFF_STEPS = "signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/blm" \
   "$(MAKE) --no-print-directory report-paths" \
   "$(MAKE) --no-print-directory checks" \
   "$(MAKE) --no-print-directory check-floorplan" \
   "$(MAKE) --no-print-directory check-floorplan-final" \
-  "$(MAKE) --no-print-directory check-abstract" \
+  "$(MAKE) --no-print-directory check-abstract ABSTRACT_LEF_BASE=$(LEF_BASE)" \
   "$(MAKE) --no-print-directory rc-fit RC_DATABASE=$(LAYOUT)/final.odb" \
   "$(MAKE) --no-print-directory rc-check RC_DATABASE=$(LAYOUT)/final.odb"
 
-.PHONY: signoff signoff-1.2
+.PHONY: signoff
 
-define run_signoff
+signoff:
 	@test -n "$(BUILD)" || { echo "signoff: BUILD is empty"; exit 1; }
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT) $(VIEWS) $(CHECKS_BUILD) $(RC) $(REV2_DIR)
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT) $(VIEWS) $(CHECKS_BUILD) $(RC)
 	@failed=0; total=0; \
-	if $(MAKE) --no-print-directory floorplan && $(MAKE) --no-print-directory place cts route gds views $(2); then \
-	  for step in $(1); do \
+	if $(MAKE) --no-print-directory floorplan && $(MAKE) --no-print-directory place cts route gds views; then \
+	  for step in $(SIGNOFF_STEPS); do \
 	    total=$$((total + 1)); echo "signoff: $$step"; \
 	    if ! $$step; then failed=$$((failed + 1)); echo "signoff: failed: $$step"; fi; \
 	  done; \
@@ -113,10 +97,3 @@ define run_signoff
 	  failed=1; echo "signoff: the build failed, so sign-off and the project's checks did not run"; \
 	fi; \
 	test $$failed -eq 0
-endef
-
-signoff:
-	$(call run_signoff,$(SIGNOFF_STEPS),rev2-src eco rev2-synth rev2-views)
-
-signoff-1.2:
-	$(call run_signoff,$(SIGNOFF_STEPS_1V2),)

@@ -82,11 +82,12 @@ def job_fields(word):
 
 
 def tri_word(position=(0, 0, 0), seq=0, level=0, flags=0, tile_x=0, tile_y=0,
-             end_of_tile=0, fill_error=0, list_error=0, seq_error=0):
+             end_of_tile=0, fill_error=0, list_error=0, seq_error=0, first_of_tile=0):
     word = position[0] | position[1] << 128 | position[2] << 256
     word |= (seq & SEQ_MASK) << 384 | (level & 7) << 408 | (flags & 15) << 411
     word |= (tile_x & 127) << 415 | (tile_y & 127) << 422
     word |= end_of_tile << 429 | fill_error << 430 | list_error << 431 | seq_error << 432
+    word |= first_of_tile << 433
     return word
 
 
@@ -260,7 +261,11 @@ def vertex_block_beat(vertex_base, handle):
 
 
 def run_tile(memory, config, job):
-    """Expected transfers of one job, its exact counter increments and its cache lookups."""
+    """Expected transfers of one job, its exact counter increments and its cache lookups.
+
+    Jobs leave in order, each closed by its END, and a job cut off by a core reset is sent
+    again from its start, so the first transfer of a job is always the first of its tile.
+    """
     tile_x, tile_y, starts, level0_empty = job_fields(job)
     lists = []
     list_errors = 0
@@ -295,9 +300,10 @@ def run_tile(memory, config, job):
             position = tuple(memory.read(base + vertex) for vertex in primitive["vertices"])
         transfers.append(tri_word(position, primitive["seq"], primitive["level"],
                                   primitive["flags"], tile_x, tile_y,
-                                  fill_error=fill_error, seq_error=seq_error))
+                                  fill_error=fill_error, seq_error=seq_error,
+                                  first_of_tile=int(not transfers)))
     transfers.append(tri_word(tile_x=tile_x, tile_y=tile_y, end_of_tile=1,
-                              list_error=int(list_errors > 0)))
+                              list_error=int(list_errors > 0), first_of_tile=int(not transfers)))
     counts = {
         COUNT_TILES: 1,
         COUNT_PRIMITIVES: len(transfers) - 1,

@@ -59,7 +59,7 @@ package blm_pkg;
   localparam logic [7:0] REG_LEVEL_BASE = 8'h10;
   localparam logic [7:0] REG_VERTEX_BASE = 8'h18;
   localparam logic [7:0] REG_COUNTER = 8'h20;
-  localparam logic [31:0] BLOCK_ID = 32'h424c_4d01;
+  localparam logic [31:0] BLOCK_ID = 32'h424c_4d02;
 
   // counter numbers
   localparam int COUNT_TILES = 0;
@@ -122,7 +122,8 @@ package blm_pkg;
 
   // tri_data fields
   typedef struct packed {
-    logic [14:0] reserved;
+    logic [13:0] reserved;
+    logic first_of_tile;
     logic seq_error;
     logic list_error;
     logic fill_error;

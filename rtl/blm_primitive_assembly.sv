@@ -94,9 +94,16 @@ module blm_primitive_assembly
     end
   end
 
+  // first_of_tile is set by reset and takes the end_of_tile of each transfer as it leaves;
+  // its hold is written out, since the load above would take the bit from the store or bus
   always_ff @(posedge clk) begin
     if (head_free) begin
       head <= stored != '0 ? store[read_pointer] : bus;
+    end
+    if (rst) begin
+      head.first_of_tile <= 1'b1;
+    end else begin
+      head.first_of_tile <= pop ? head.end_of_tile : head.first_of_tile;
     end
   end
 

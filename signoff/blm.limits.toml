@@ -109,3 +109,10 @@ min = 1000
 [[goal]]
 figure = "die_area_um2"
 max = 46009
+
+# standard-cell power at full load (TT, workload run, extracted), 15% below release 1.3's 29.2 mW;
+# the SRAM share rests on stated power and is left out
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 24.8

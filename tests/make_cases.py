@@ -327,19 +327,20 @@ def case_backpressure():
         case.tile(cfg, index, 12, case.spread(case.rng.randint(4, 12), case.rng.sample(range(8), 3),
                                               [0x400 + index]))
 
-    # every primitive misses, so fills run under back-pressure
-    case.new_pass(settings={"tri_pct": 30, "arready_pct": 60, "tile_gap": 0})
+    # every primitive misses, so fills run under back-pressure; tri_ready stays low a while on
+    # an END that waits and after every END
+    case.new_pass(settings={"tri_pct": 30, "arready_pct": 60, "tile_gap": 0, "boundary_hold": 5})
     case.tile(cfg, 0, 0, case.spread(90, list(range(8)), list(range(0x200, 0x260))))
     case.random_tile(cfg, 1, 0, list(range(0x260, 0x290)), max_primitives=100)
 
     # a long level-0 tile, then empty tiles
-    case.new_pass(settings={"tri_pct": 60, "arready_pct": 80})
+    case.new_pass(settings={"tri_pct": 60, "arready_pct": 80, "boundary_hold": 3})
     case.tile(cfg, 2, 0, case.spread(420, [0], list(range(0x300, 0x320))))
     for index in range(50):
         case.tile(cfg, index, 9, {}, level0_empty=True)
 
     # eight lists that hold only END
-    case.new_pass(settings={"tri_pct": 100})
+    case.new_pass(settings={"tri_pct": 100, "boundary_hold": 0})
     for index in range(4):
         case.tile(cfg, index, 10, {level: [] for level in range(8)})
 
@@ -714,12 +715,14 @@ def self_test():
     assert fill_errors == [(12, 1, 1, 1)], fill_errors
     assert counts[model.COUNT_LIST_ERRORS] == 4, counts
     assert transfers[-1] >> 429 & 7 == 0b101
+    assert [t >> 433 & 1 for t in transfers] == [1] + [0] * (len(transfers) - 1)
+    assert all(t >> 434 == 0 for t in transfers)
     first = transfers[0]
     assert first & ((1 << 128) - 1) == 1 << 8 | 1 and first >> 256 & 0xFF == 3
 
     empty = model.job_word(127, 127, [0x3FFF] * 8, level0_empty=True)
     transfers, counts, _ = model.run_tile(memory, cfg, empty)
-    assert transfers == [model.tri_word(tile_x=127, tile_y=127, end_of_tile=1)]
+    assert transfers == [model.tri_word(tile_x=127, tile_y=127, end_of_tile=1, first_of_tile=1)]
     assert counts[model.COUNT_TILES] == 1 and counts[model.COUNT_PRIMITIVES] == 0
 
     # bank conflicts
