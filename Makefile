@@ -15,6 +15,7 @@ include flow/rc/rc.mk
 include scripts/checks.mk
 include scripts/abstract/abstract.mk
 include scripts/mutants/revision2.mk
+include scripts/gates/gates.mk
 
 .PHONY: help check-setup ci-signoff equiv-place early ci signoff picture
 
@@ -23,7 +24,7 @@ help:
 	@echo "test:      ci bench bench-sim xcheck"
 	@echo "flow:      synth equiv-synth floorplan place cts route final gds views flow-ci equiv-place"
 	@echo "sign-off:  early early-ci signoff"
-	@echo "mutants:   revision2-mutants (first_of_tile and the ID)"
+	@echo "mutants:   revision2-mutants (first_of_tile and the ID), check-gates gate-mutants (entry clock gates)"
 	@echo "checks:    checks check-scan check-vt check-hold-area check-idle-power check-merge-latency"
 	@echo "           check-spares check-spares-placed check-floorplan check-floorplan-final check-abstract"
 	@echo "           rc-fit rc-check rc-table"
@@ -66,7 +67,7 @@ picture: flow/picture.tcl
 	  openroad -gui -exit -no_splash -no_settings -threads $(THREADS) -log $(BUILD)/layout/picture.log flow/picture.tcl
 
 # every CI step, counted; a step that fails does not stop the others
-CI_STEPS := ci-signoff check-merge-latency flow-ci equiv-place early-ci check-floorplan check-spares-placed revision2-mutants
+CI_STEPS := ci-signoff check-merge-latency flow-ci equiv-place early-ci check-floorplan check-spares-placed revision2-mutants gate-mutants
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

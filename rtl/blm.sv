@@ -96,6 +96,14 @@ module blm
     );
   end
 
+  // entry gates are held open, as the group gates are, while a configuration copy is pending and
+  // while a tile is admitted, so that a flush or a start always finds its registers clocked
+  logic copy_pending;
+  logic admitting;
+  logic gates_force_open;
+
+  assign gates_force_open = copy_pending || admitting;
+
   // ring node and configuration crossing
   config_t config_holding;
   logic config_req;
@@ -123,7 +131,6 @@ module blm
 
   config_t config_core;
   logic config_valid;
-  logic copy_pending;
   logic flush;
   logic [3:0] tiles_admitted;
   logic skid_busy;
@@ -134,6 +141,8 @@ module blm
   blm_core_control u_control (
     .clk                (clk_core),
     .rst                (rst_core),
+    .test_enable        (scan_en),
+    .admitting          (admitting),
     .ring_in_reset      (ring_reset_seen_by_core),
     .config_holding     (config_holding),
     .config_req         (config_req),
@@ -177,6 +186,7 @@ module blm
   blm_job_intake u_intake (
     .clk            (clk_core),
     .rst            (rst_core),
+    .test_enable    (scan_en),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
     .job_data       (job_data),
@@ -191,7 +201,8 @@ module blm
     .tile_advance   (tile_advance),
     .tile_pop       (tile_pop),
     .skid_busy      (skid_busy),
-    .tiles_admitted (tiles_admitted)
+    .tiles_admitted (tiles_admitted),
+    .admitting      (admitting)
   );
 
   // fetch
@@ -202,6 +213,7 @@ module blm
   logic [HANDLE_BITS-1:0] fill_req_handle;
   logic [SLOT_BITS-1:0] fill_req_slot;
   logic fill_req_grant;
+  logic [LEVELS-1:0] list_beat_next;
   logic [LEVELS-1:0] list_beat_valid;
   logic [BEAT_BITS-1:0] beat_data;
   logic beat_last;
@@ -237,6 +249,7 @@ module blm
     .axi_rid            (axi_rid),
     .axi_rvalid         (axi_rvalid),
     .axi_rready         (axi_rready),
+    .list_beat_next     (list_beat_next),
     .list_beat_valid    (list_beat_valid),
     .beat_data          (beat_data),
     .beat_last          (beat_last),
@@ -259,7 +272,10 @@ module blm
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     blm_stream_decoder #(.LEVEL(level)) u_decoder (
       .clk           (clk_gated[GATE_LEVEL0 + level]),
+      .clk_free      (clk_core),
       .rst           (rst_core),
+      .test_enable   (scan_en),
+      .gates_force_open (gates_force_open),
       .level_base    (config_core.level_base[level]),
       .start         (start),
       .start_block   (start_block[level]),
@@ -268,6 +284,7 @@ module blm
       .req_valid     (list_req_valid[level]),
       .req_block     (list_req_block[level]),
       .req_grant     (list_req_grant[level]),
+      .beat_next     (list_beat_next[level]),
       .beat_valid    (list_beat_valid[level]),
       .beat_data     (beat_data),
       .beat_last     (beat_last),
@@ -393,7 +410,10 @@ module blm
   // output to triangle setup
   blm_primitive_assembly u_assembly (
     .clk             (clk_gated[GATE_VERTEX]),
+    .clk_free        (clk_core),
     .rst             (rst_core),
+    .test_enable     (scan_en),
+    .gates_force_open (gates_force_open),
     .in_valid        (assembled_valid),
     .in_primitive    (assembled),
     .credit_return   (credit_return),

@@ -3,6 +3,8 @@ module blm_core_control
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
+  input  logic admitting,
   input  logic ring_in_reset,
   input  config_t config_holding,
   input  logic config_req,
@@ -50,7 +52,22 @@ module blm_core_control
   logic take_copy;
 
   assign copy_pending = config_req_seen && !config_ack && !ring_reset_seen;
-  assign take_copy = copy_pending && (tiles_admitted == 4'd0) && !bursts_outstanding && gates_open;
+  // the copy is clocked only while it is pending; the gate opens a cycle after the request is
+  // seen, and the copy waits for it as it waits for the group gates
+  logic config_clock_enabled;
+  logic config_clk;
+
+  assign take_copy = copy_pending && (tiles_admitted == 4'd0) && !bursts_outstanding && gates_open
+                     && config_clock_enabled;
+
+  blm_clock_gate u_config_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .enable_next (rst || copy_pending || admitting),
+    .test_enable (test_enable),
+    .enabled     (config_clock_enabled),
+    .clk_gated   (config_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -70,7 +87,7 @@ module blm_core_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (take_copy && !rst) config_core <= config_holding;
   end
 
@@ -115,12 +132,41 @@ module blm_core_control
   always_ff @(posedge clk) begin
     if (rst) begin
       counter_low <= '0;
-      counter_high <= '0;
       carry <= '0;
     end else begin
       for (int index = 0; index < COUNTERS; index++) begin
         counter_low[index] <= low_sum[index][15:0];
         carry[index] <= low_sum[index][16];
+      end
+    end
+  end
+
+  // the upper halves are clocked only in the cycle that a carry reaches them
+  logic carry_next;
+  logic unused_high_enabled;
+  logic high_clk;
+
+  always_comb begin
+    carry_next = 1'b0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      carry_next |= low_sum[index][16];
+    end
+  end
+
+  blm_clock_gate u_high_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .enable_next (rst || carry_next || copy_pending || admitting),
+    .test_enable (test_enable),
+    .enabled     (unused_high_enabled),
+    .clk_gated   (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    if (rst) begin
+      counter_high <= '0;
+    end else begin
+      for (int index = 0; index < COUNTERS; index++) begin
         if (carry[index]) begin
           counter_high[index] <= counter_high[index] + 16'd1;
         end
@@ -140,18 +186,38 @@ module blm_core_control
     state[8] = gates_open;
   end
 
-  always_ff @(posedge clk) begin
+  logic status_req_next;
+
+  always_comb begin
+    status_req_next = status_req;
     if (rst || ring_reset_seen) begin
-      status_req <= 1'b0;
+      status_req_next = 1'b0;
     end else if (!status_req && !status_ack_seen && carry == '0) begin
-      status_req <= 1'b1;
+      status_req_next = 1'b1;
     end else if (status_req && status_ack_seen) begin
-      status_req <= 1'b0;
+      status_req_next = 1'b0;
     end
   end
 
-  // holding register changes only while the request and the acknowledge are both low
   always_ff @(posedge clk) begin
+    status_req <= status_req_next;
+  end
+
+  // holding register changes only while the request and the acknowledge are both low, so its
+  // clock is gated off while the request is up
+  logic unused_status_enabled;
+  logic status_clk;
+
+  blm_clock_gate u_status_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .enable_next (rst || !status_req_next || copy_pending || admitting),
+    .test_enable (test_enable),
+    .enabled     (unused_status_enabled),
+    .clk_gated   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (!rst && !ring_reset_seen && !status_req && !status_ack_seen && carry == '0) begin
       status_holding.counters <= counter;
       status_holding.state <= state;

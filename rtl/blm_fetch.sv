@@ -26,6 +26,7 @@ module blm_fetch
   input  logic [3:0] axi_rid,
   input  logic axi_rvalid,
   output logic axi_rready,
+  output logic [LEVELS-1:0] list_beat_next,
   output logic [LEVELS-1:0] list_beat_valid,
   output logic [BEAT_BITS-1:0] beat_data,
   output logic beat_last,
@@ -231,6 +232,12 @@ module blm_fetch
   end
 
   assign fill_beat_valid = r_valid && (r_id == ARID_FILL);
+
+  // the beat that the R register takes at the next edge, for the landing buffers' clock gates
+  for (genvar level = 0; level < LEVELS; level++) begin : g_route_next
+    assign list_beat_next[level] = axi_rvalid && axi_rready && (axi_rid == 4'(level));
+  end
+
   assign beat_data = r_data;
   assign beat_last = r_last;
   assign beat_error = (r_resp != 2'b00);

@@ -3,6 +3,7 @@ module blm_job_intake
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
   input  logic job_valid,
   output logic job_ready,
   input  logic [127:0] job_data,
@@ -17,7 +18,8 @@ module blm_job_intake
   input  logic tile_advance,
   input  logic tile_pop,
   output logic skid_busy,
-  output logic [3:0] tiles_admitted
+  output logic [3:0] tiles_admitted,
+  output logic admitting
 );
 
   localparam int JOB_BITS = 2 * TILE_BITS + LEVELS * START_BITS + 1;
@@ -70,8 +72,37 @@ module blm_job_intake
   logic unused_reserved;
   assign unused_reserved = job_data[127];
 
-  always_ff @(posedge clk) begin
-    if (skid_push) skid_entry[skid_write] <= job_data[JOB_BITS-1:0];
+  // entry clock gates: a skid entry opens while it is the next to be written and a job can be
+  // taken, a tile entry and the start block while a job waits for admission
+  logic skid_write_next;
+  logic [1:0] skid_clk;
+  logic [TILE_FIFO_DEPTH-1:0] tile_clk;
+  logic start_clk;
+  logic gates_force_open;
+
+  assign skid_write_next = skid_write ^ skid_push;
+  assign gates_force_open = copy_pending || admit;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
+    logic unused_enabled;
+
+    blm_clock_gate u_gate (
+      .clk         (clk),
+      .rst         (rst),
+      .enable_next (rst || gates_force_open
+                    || (skid_count_next != 2'd2 && skid_write_next == 1'(entry))),
+      .test_enable (test_enable),
+      .enabled     (unused_enabled),
+      .clk_gated   (skid_clk[entry])
+    );
+
+    logic [JOB_BITS-1:0] held;
+
+    always_ff @(posedge skid_clk[entry]) begin
+      if (skid_push && skid_write == 1'(entry)) held <= job_data[JOB_BITS-1:0];
+    end
+
+    assign skid_entry[entry] = held;
   end
 
   assign head = skid_entry[skid_read];
@@ -91,7 +122,18 @@ module blm_job_intake
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic unused_start_enabled;
+
+  blm_clock_gate u_start_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .enable_next (rst || gates_force_open || skid_count_next != 2'd0),
+    .test_enable (test_enable),
+    .enabled     (unused_start_enabled),
+    .clk_gated   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
     if (admit) begin
       start_block <= head_start;
       start_empty[0] <= head_level0_empty;
@@ -119,12 +161,35 @@ module blm_job_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (admit) tile_entry[tile_write] <= head_position;
+  logic [2:0] tile_write_next;
+
+  assign tile_write_next = tile_write + 3'(admit);
+
+  for (genvar entry = 0; entry < TILE_FIFO_DEPTH; entry++) begin : g_tile
+    logic unused_enabled;
+
+    blm_clock_gate u_gate (
+      .clk         (clk),
+      .rst         (rst),
+      .enable_next (rst || gates_force_open
+                    || (skid_count_next != 2'd0 && tile_write_next == 3'(entry))),
+      .test_enable (test_enable),
+      .enabled     (unused_enabled),
+      .clk_gated   (tile_clk[entry])
+    );
+
+    logic [2*TILE_BITS-1:0] held;
+
+    always_ff @(posedge tile_clk[entry]) begin
+      if (admit && tile_write == 3'(entry)) held <= head_position;
+    end
+
+    assign tile_entry[entry] = held;
   end
 
   assign tile_position = tile_entry[tile_assembly];
   assign tiles_admitted = tile_count;
+  assign admitting = admit;
 
 `ifndef SYNTHESIS
   a_tile_count: assert property (@(posedge clk) disable iff (rst) tile_count <= 4'(TILE_FIFO_DEPTH));

@@ -2,7 +2,10 @@ module blm_primitive_assembly
   import blm_pkg::*;
 (
   input  logic clk,
+  input  logic clk_free,
   input  logic rst,
+  input  logic test_enable,
+  input  logic gates_force_open,
   input  logic in_valid,
   input  primitive_t in_primitive,
   output logic credit_return,
@@ -79,10 +82,45 @@ module blm_primitive_assembly
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (to_store) begin
-      store[write_pointer] <= bus;
+  // each store entry has its own clock gate, opened in the cycle before the bus can be stored
+  // in it; whether the head moves then depends on that cycle's tri_ready, so the gate opens
+  // whenever the head or the store holds an entry
+  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [COUNT_BITS-1:0] stored_next;
+  logic tri_valid_next;
+  logic [STORE_DEPTH-1:0] store_open_next;
+  logic [STORE_DEPTH-1:0] store_clk;
+
+  assign write_pointer_next = !to_store ? write_pointer
+                              : write_pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : write_pointer + 1'b1;
+  assign stored_next = stored + COUNT_BITS'(to_store) - COUNT_BITS'(from_store);
+  assign tri_valid_next = head_free ? stored != '0 || bus_valid : tri_valid;
+
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_store
+    logic unused_enabled;
+
+    assign store_open_next[entry] = rst || gates_force_open
+                                    || (in_valid && (tri_valid_next || stored_next != '0)
+                                        && write_pointer_next == POINTER_BITS'(entry));
+
+    blm_clock_gate u_gate (
+      .clk         (clk_free),
+      .rst         (rst),
+      .enable_next (store_open_next[entry]),
+      .test_enable (test_enable),
+      .enabled     (unused_enabled),
+      .clk_gated   (store_clk[entry])
+    );
+
+    primitive_t held;
+
+    always_ff @(posedge store_clk[entry]) begin
+      if (to_store && write_pointer == POINTER_BITS'(entry)) begin
+        held <= bus;
+      end
     end
+
+    assign store[entry] = held;
   end
 
   // head register; the source is chosen from registers alone, so tri_ready only enables it

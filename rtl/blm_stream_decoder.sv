@@ -6,7 +6,10 @@ module blm_stream_decoder
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic clk,
+  input  logic clk_free,
   input  logic rst,
+  input  logic test_enable,
+  input  logic gates_force_open,
   input  logic [31:0] level_base,
   input  logic start,
   input  logic [START_BITS-1:0] start_block,
@@ -15,6 +18,7 @@ module blm_stream_decoder
   output logic req_valid,
   output logic [31:0] req_block,
   input  logic req_grant,
+  input  logic beat_next,
   input  logic beat_valid,
   input  logic [BEAT_BITS-1:0] beat_data,
   input  logic beat_last,
@@ -65,12 +69,45 @@ module blm_stream_decoder
   assign landing_accept = beat_valid && state == LIST_BLOCK;
   assign landing_room = 3'(landing_count + 3'(beat_valid)) <= 3'(LANDING_BEATS - BEATS_IN_FLIGHT);
 
-  always_ff @(posedge clk) begin
-    if (landing_accept) begin
-      landing_data[landing_write] <= beat_data;
-      landing_error[landing_write] <= beat_error;
-      landing_last[landing_write] <= beat_last;
+  // each beat has its own clock gate, opened in the cycle before a beat can land in it; a beat
+  // still held in the fetch register counts too, in case that register was not clocked
+  logic block_end;
+  logic [1:0] landing_write_next;
+  logic [LANDING_BEATS-1:0] landing_open_next;
+  logic [LANDING_BEATS-1:0] landing_clk;
+
+  assign landing_write_next = block_end ? 2'd0 : landing_write + 2'(landing_accept);
+
+  for (genvar beat = 0; beat < LANDING_BEATS; beat++) begin : g_landing
+    logic unused_enabled;
+
+    assign landing_open_next[beat] = rst || gates_force_open
+                                     || ((beat_next || beat_valid) && landing_write_next == 2'(beat));
+
+    blm_clock_gate u_gate (
+      .clk         (clk_free),
+      .rst         (rst),
+      .enable_next (landing_open_next[beat]),
+      .test_enable (test_enable),
+      .enabled     (unused_enabled),
+      .clk_gated   (landing_clk[beat])
+    );
+
+    logic [BEAT_BITS-1:0] data;
+    logic error;
+    logic last;
+
+    always_ff @(posedge landing_clk[beat]) begin
+      if (landing_accept && landing_write == 2'(beat)) begin
+        data <= beat_data;
+        error <= beat_error;
+        last <= beat_last;
+      end
     end
+
+    assign landing_data[beat] = data;
+    assign landing_error[beat] = error;
+    assign landing_last[beat] = last;
   end
 
   // entry at the head of the landing buffer
@@ -91,7 +128,6 @@ module blm_stream_decoder
   logic emit_block_end;
   logic emit_end;
   logic emit_error;
-  logic block_end;
   list_state_t block_next_state;
 
   always_comb begin
