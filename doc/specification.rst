@@ -100,14 +100,15 @@ Job intake
 ~~~~~~~~~~
 
 A job enters a two-entry skid buffer, so ``job_ready`` comes from a register. The head of the
-buffer is admitted when the core holds a configuration, no copy is pending, every clock gate
+buffer is admitted when the core holds a configuration, no copy is pending, every group gate
 is open, all eight decoders are idle, and the tile FIFO has a free entry. Admission starts
 the eight decoders with their list starts and pushes the tile position into the tile FIFO.
 The FIFO entry is popped when the tile's end-of-tile transfer leaves the port. The number of
-admitted tiles, which equals the FIFO's occupancy, keeps the clock gates open and holds off
-a configuration copy. Because a decoder is idle only once its list has ended, the lists of
-one tile are all in the stream buffers before the next tile starts, and the tile FIFO bounds
-the number of tiles in the block to eight.
+admitted tiles, which equals the FIFO's occupancy, keeps the group gates open and holds off
+a configuration copy. The intake flags the cycle of admission to the entry gates
+(``admitting``). Because a decoder is idle only once its list has ended, the lists of one
+tile are all in the stream buffers before the next tile starts, and the tile FIFO bounds the
+number of tiles in the block to eight.
 
 Fetch
 ~~~~~
@@ -120,7 +121,9 @@ from the second cycle after its request rises, or the third or fourth when a car
 ``rid``, ``rresp`` and ``rlast``, and routed in the next cycle to their level's decoder or
 to the fill writer. Fill beats carry the slot and beat index of the fill, taken from a
 two-entry FIFO of outstanding fills. ``axi_rready`` is registered, and falls when any level's
-landing buffer could not take two more beats. Fill beats are always accepted.
+landing buffer could not take two more beats. Fill beats are always accepted. For the
+landing buffers' entry gates, ``list_beat_next`` flags each level whose beat the R register
+takes at the next edge (``axi_rvalid``, ``axi_rready`` and ``axi_rid`` equal to the level).
 
 Stream decoders
 ~~~~~~~~~~~~~~~
@@ -222,11 +225,12 @@ node decodes nothing.
 
 The configuration crossing is a four-phase request and acknowledge. A commit loads the
 holding register, which has no reset and changes only at a commit, and raises the request.
-The core synchronizes the request, waits until no tile is admitted, no burst is outstanding
-and every gate is open, then loads its copy from the holding register, pulses the cache
-flush and raises the acknowledge. The request falls when the ring domain sees the
-acknowledge, and the acknowledge falls when the core sees the request low. A commit is
-refused while the request or the acknowledge is still high as seen by the ring domain.
+The core synchronizes the request, waits until no tile is admitted, no burst is outstanding,
+and every group gate and the copy's own entry gate are open, then loads its copy from the
+holding register, pulses the cache flush and raises the acknowledge. The request falls when
+the ring domain sees the acknowledge, and the acknowledge falls when the core sees the
+request low. A commit is refused while the request or the acknowledge is still high as seen
+by the ring domain.
 
 The status crossing runs the other way, continually: the core loads a holding register with
 the counters and status bits and raises its request, the ring domain copies the holding
@@ -242,19 +246,134 @@ request and starts again.
 Clock gating
 ------------
 
-Integrated clock gates (``ICGx2_ASAP7_75t_L`` in ``blm_clock_gate``) near the clock root cut
-off eleven groups: fetch, each level's decoder and stream buffer, the merge tree, and the
-vertex cache with the crossbar and assembly. Job intake, core control and clock control stay
-on the free clock.
+Integrated clock gates (``ICGx2_ASAP7_75t_L`` in ``blm_clock_gate``) cut the clock in two
+ways, with 61 gates in all. Eleven group gates near the clock root cut off whole groups:
+fetch, each level's decoder and stream buffer, the merge tree, and the vertex cache with the
+crossbar and assembly. Fifty entry gates each cut off one register group or buffer entry
+that holds its value in most cycles even at full load. Job intake, core control and clock
+control have no group gate.
 
-Every gate is open while a tile is admitted, a job waits in the skid buffer, a burst is
+Every gate uses the same wrapper. Its enable is computed one cycle ahead and loaded into a
+register inside the wrapper, placed beside the gate. The enable registers reset to open, so
+every gated register sees clock edges during a synchronous reset. The test enable of each
+gate is ``scan_en``.
+
+Group gates
+~~~~~~~~~~~
+
+Every group gate is open while a tile is admitted, a job waits in the skid buffer, a burst is
 outstanding, or a configuration copy is pending, and closes 16 cycles after all four end.
-A gate's enable is computed one cycle ahead and driven by a register inside the gate wrapper,
-placed beside the gate. The enable registers reset to open, so every gated register sees
-clock edges during a synchronous reset. The test enable of each gate is ``scan_en``.
 
-Admission and the configuration copy both wait until every enable register is 1, so the
-decoders' start, the cache flush and every later event reach clocked registers.
+Admission waits until every group enable register is 1, so the decoders' start and every
+later event reach clocked registers. The configuration copy waits for the same, so that the
+cache flush is clocked, and also for the enable of its own entry gate, so that ``config_core``
+is clocked when it loads.
+
+Entry gates
+~~~~~~~~~~~
+
+An entry gate takes the free ``clk_core``, not its group's gated clock, so its registers see
+an edge only when its own enable register is 1. The enable is computed in the cycle before
+the registers can load, from signals known in that cycle. The registers keep their load
+conditions, so an edge without a load leaves them unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 8 50
+
+   * - Unit
+     - Registers
+     - Gates
+     - Enable a cycle ahead
+   * - Stream decoder
+     - one landing-buffer beat: data (128 bits), error and last
+     - 4 per level, 32 in all
+     - a beat of the level is taken into the fetch R register at the next edge
+       (``list_beat_next``) or is held there now (``list_beat_valid``), and the beat's index
+       equals the next value of the landing write pointer
+   * - Primitive assembly
+     - one output-store entry (448 bits)
+     - 4
+     - the bus register will be valid in the next cycle (``in_valid``), the head will be valid
+       or the store will hold an entry in the next cycle, and the next value of the write
+       pointer selects the entry
+   * - Core control
+     - configuration copy ``config_core`` (286 bits)
+     - 1
+     - a configuration copy is pending
+   * - Core control
+     - upper halves of the eight counters (8 x 16 bits)
+     - 1
+     - a lower half carries out, so its registered carry reaches the upper half in the next
+       cycle
+   * - Core control
+     - status holding register (272 bits)
+     - 1
+     - the status request will be low, the only state in which the register can load
+   * - Job intake
+     - one skid entry (127 bits)
+     - 2
+     - ``job_ready`` will be 1, and the entry is the next write slot
+   * - Job intake
+     - one tile FIFO entry (14 bits)
+     - 8
+     - a job will wait for admission, and the entry is the next write slot
+   * - Job intake
+     - start block register with the empty flags (``start_block``, ``start_empty``,
+       120 bits)
+     - 1
+     - a job will wait for admission
+
+Every entry enable is also 1 during reset, while a configuration copy is pending
+(``copy_pending``) and in the cycle in which a tile is admitted (``admitting``). The top
+level forms ``gates_force_open`` as the OR of the last two and passes it to the decoders and
+the assembly. A flush taken while the block is idle, and every start, therefore find their
+registers clocked, as they find the groups.
+
+Whether the entry in the bus register goes to the store or straight to the head depends on
+``tri_ready`` in the cycle in which it is held there, and the store's enable, set a cycle
+earlier, cannot see it. The write slot therefore opens whenever the bus register is loaded
+behind a busy head. The copy's gate opens in the cycle after the pending request is seen, so
+a copy is taken at most one cycle later than with the group gates alone.
+
+The gated registers were chosen from the sign-off power of the block without entry gates, at
+full load (TT, extracted), where the standard cells took 28.45 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Power (mW)
+     - Load rate at full load
+   * - Landing-buffer beats
+     - 4.06
+     - 1.5 to 1.7% of cycles, about once in 60
+   * - Output-store entries
+     - 1.84
+     - no load in the full-load window
+   * - ``config_core``
+     - 0.30
+     - rare
+   * - Status holding register
+     - 0.28
+     - rare
+   * - Skid entries
+     - 0.26
+     - rare
+   * - Counter upper halves
+     - 0.13
+     - rare
+   * - Start block register
+     - 0.12
+     - rare
+   * - Tile FIFO entries
+     - 0.12
+     - rare
+
+Registers that load in nearly every cycle at full load are not gated, because a gate saves
+nothing there: the assembly's head and bus registers, the merge nodes' slots and the
+lookahead queue entries, which shift. The tag array (0.26 mW) is not gated either. Its
+handles hold, but an allocation cannot be predicted a cycle ahead.
 
 Memories
 --------
@@ -435,9 +554,11 @@ ECO that needs a ``clk_ring`` register must also join a spare to the ring tree.
 Clock structure
 ---------------
 
-The eleven clock gates sit near the root of ``clk_core``, each with its enable register
-beside it, and the tree of each gated group is built below its gate. The SRAM clock pins are
-taken from the register tree nearer the root than the registers that drive the SRAM inputs,
+The eleven group gates sit near the root of ``clk_core``, each with its enable register
+beside it, and the tree of each gated group is built below its gate. The entry gates are
+driven from the ungated ``clk_core`` tree, and their enable registers are also placed beside
+them. The SRAM clock pins are taken from the register tree nearer the root than the
+registers that drive the SRAM inputs,
 so that an SRAM is clocked slightly earlier than its drivers. An SRAM input needs about
 50 ps of hold. Clocking the SRAM later than its drivers would widen that window by the same
 amount, while clocking it earlier narrows it at the cost of input setup slack, of which the

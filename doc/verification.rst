@@ -69,6 +69,11 @@ runs: 100% of lines (767) and of branches (339), 30 of 30 mutants over all modul
 20 in control logic caught, with one more control mutant proved equivalent. No mutant
 survives.
 
+The entry clock gates were added after those runs. A mutant of their enables that opens a
+gate too often changes no output and passes the bench, and the mutant check of the sign-off
+command listed survivors of this kind in the enables. Its prover could not model the design,
+so they were left in the list. The gate mutants (Own checks) are written for this class.
+
 The earlier whole run r06 (full2, eleven runs) left four survivors, because the
 interface then left the replacement order and the conflict count to timing and allowed a
 core to take a copy during a ring reset. Each now fails a run, which was repeated from its
@@ -116,6 +121,52 @@ every other level shows END, and the cycles from its stream-buffer read to the r
 must not exceed 7. Every level takes 5 cycles. The check passes only when a copy of the tree
 with three stages added behind the root (8 cycles) fails the same testbench; one or two added
 stages (6 and 7 cycles) stay within the limit.
+
+The entry clock gates are checked by ``make check-gates``. It builds the testbench, unchanged,
+inside a wrapper (``scripts/gates/gate_check.sv``) that compares, in every cycle after the
+first reset, the enable register of each entry gate with the value that the Entry gates
+section of the Bin list merger specification gives from the cycle before, forced opening
+included. Every one of the twelve runs must end with ``BENCH PASS`` and ``GATE PASS``, and a
+run in which no cycle was compared fails.
+
+``make gate-mutants`` runs the gate check and then twelve mutants of the enables. Each is an
+edit of one RTL file, applied to a copy of ``rtl/`` and built with the wrapper. The runs
+``workload``, ``config`` and ``reset_core`` go first and the other nine follow. A mutant is
+caught by the first run that fails the bench or the gate check or exceeds 120 s. A mutant
+whose edit changes nothing or does not build counts as not caught, and the target fails
+unless all twelve are caught. It is a step of ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+   * - ``force_admit_inverted``
+     - ``admitting`` inverted in ``gates_force_open``
+   * - ``store_valid_stuck``
+     - the store enables take the head as valid in the next cycle whenever it is free
+   * - ``tile_force_lost``
+     - the tile FIFO entries lose the forced opening
+   * - ``beat_valid_inverted``
+     - the landing enables take ``list_beat_valid`` inverted
+   * - ``landing_always_open``
+     - every landing gate held open
+   * - ``landing_write_off``
+     - the landing enables select the beat by the write pointer instead of its next value
+   * - ``store_pointer_off``
+     - the store enables select the entry by the write pointer instead of its next value
+   * - ``config_force_lost``
+     - the configuration gate does not open on admission
+   * - ``high_carry_lost``
+     - the counter gate ignores the carry
+   * - ``status_request_ignored``
+     - the status gate ignores the request and is held open
+   * - ``skid_ready_ignored``
+     - the skid enables ignore whether ``job_ready`` will be 1
+   * - ``start_always_open``
+     - the start block gate held open
+
+In a trial all twelve were caught, eleven by ``workload`` and one by ``backpressure``.
 
 The spare cells are checked by ``make check-spares`` on the finished layout (in ``make
 checks``) and by ``make check-spares-placed`` on the placed block (in ``make ci``). It reads
