@@ -434,36 +434,31 @@ ports.
 
 From release 1.2 each chain begins and ends at flops near its own pins, and the wire from
 each scan pin to its chain is cut into pieces of at most 20 um by buffers. No pin moved:
-every pin of releases 1.0, 1.1 and 1.2 stands at the same place on the same layer, and no
-pin changed its function. The order and length of the chains changed, so test patterns
-must be generated again from the ``scan_chains.txt`` of the release in use.
+every pin of releases 1.0 to 1.3 stands at the same place on the same layer, and no pin
+changed its function apart from ``tri_data[433]`` (see Interface revision). The order and
+length of the chains changed, so test patterns must be generated again from the
+``scan_chains.txt`` of the release in use.
 
 Spare cells
 -----------
 
-The block holds 96 groups of spare cells for metal-only changes (the specification's
-floorplan chapter gives the mix and placement). Every spare instance and tie net is named
-``spare_gNNN_*``. The spare gates' outputs are open and their inputs tied, so they add
-leakage only. The 192 spare flip-flops hang on the ungated ``clk_core`` tree, which they
-load like the block's own registers, and they add about 0.6 mW of clock and register power
-at TT while the block is idle (run r12). They are on no scan chain and are missing from
-``scan_chains.txt``. A chip-level ECO that uses a spare flip-flop must add it to a chain in
-metal if scan coverage of its logic is needed.
+The block holds 96 groups of spare cells for changes in the metal layers, and no spare is
+in use. The specification gives their mix and placement under Floorplan, Spare cells.
+Every spare instance and tie net is named ``spare_gNNN_*``. The spare gates' outputs are
+open and their inputs tied, so they add leakage only. The 192 spare flip-flops hang on
+the ungated ``clk_core`` tree, which they load like the block's own registers, and they add
+about 0.6 mW of clock and register power at TT while the block is idle (run r12). They are
+on no scan chain and are missing from ``scan_chains.txt``. A chip-level ECO that uses a
+spare flip-flop must add it to a chain in metal if scan coverage of its logic is needed.
 
-Revision 2
-----------
+Interface revision
+------------------
 
-Release 1.3 carries interface revision 2 (``first_of_tile`` on ``tri_data[433]``, ``ID``
-0x424C4D02), made in the metal layers on release 1.2's base layers. Integration with 1.2
-carries over unchanged: no port, pin, pin shape or pin order moved, and the outline, the
-clock tree, the scan chains and ``scan_chains.txt`` are those of 1.2. The LEF abstract equals
-1.2's pin by pin. The GDS, netlist, SPEF and Liberty views are rebuilt from the ECO
-database, and their timing arcs are 1.2's but for the paths of ``tri_data[433]`` and of the
-ring slot. A chip that takes 1.3 in place of 1.2 changes the masks M1 to M4 and V1 to V3 of
-the block and nothing above.
-
-Eight spare gates are in use (``eco/spares.csv``), in groups 72 and 3, and the 94 other
-groups and the unused cells of groups 72 and 3 stay free for later changes.
+The block carries interface revision 2: ``tri_data[433]`` is ``first_of_tile`` and ``ID``
+reads 0x424C4D02. Releases 1.0 to 1.2 carry revision 1, in which bit 433 is reserved and 0
+and ``ID`` reads 0x424C4D01. Release 1.3 carried revision 2 as a change in the metal layers
+on release 1.2's base layers, on eight spare gates of groups 72 and 3, and kept 1.2's pins,
+outline, clock tree and scan chains.
 
 Software
 --------
@@ -472,3 +467,6 @@ A configuration is written into the staging registers over the ring and applied 
 1 to ``CONTROL.COMMIT``. A commit that is not answered was refused because a copy is still
 pending, and must be retried, as for any unanswered ring slot. Between frames whose vertex
 data changes at the same addresses, ``CONTROL.FLUSH`` empties the vertex cache.
+
+Software that must serve both interface revisions reads ``ID`` before it relies on
+``first_of_tile``.

@@ -6,26 +6,6 @@ It is complete enough to verify the block from its ports. Internal structure is 
 specification and is not needed here, with one exception: the peak rate and the latency
 figures name the conditions under which they hold.
 
-The interface has two revisions, which differ in two places only. Revision 1 is that of
-releases 1.0 to 1.2, and revision 2 that of release 1.3. The low byte of ``ID`` gives the
-revision, so software reads ``ID`` before it relies on ``first_of_tile``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Revision 1 (1.0 to 1.2)
-     - Revision 2 (1.3)
-   * - ``tri_data[433]``
-     - reserved, 0
-     - ``first_of_tile``
-   * - ``tri_data[447:434]``
-     - reserved, 0
-     - reserved, 0
-   * - ``ID`` (0x00)
-     - 0x424C4D01
-     - 0x424C4D02
-
 Ports
 -----
 
@@ -387,7 +367,7 @@ Triangle setup transfers
      - see Output order
      - 0
    * - 433
-     - ``first_of_tile`` (revision 2; reserved and 0 in revision 1)
+     - ``first_of_tile``
      - 1 on the tile's first transfer, else 0
      - 1 for a tile with no primitives, else 0
    * - 447:434
@@ -480,7 +460,7 @@ refused as given under Configuration.
    * - 0x00
      - ``ID``
      - RO
-     - 0x424C4D02 in revision 2, 0x424C4D01 in revision 1; the low byte is the revision
+     - 0x424C4D02; the low byte is the interface revision
    * - 0x01
      - ``CONTROL``
      - RW
@@ -610,3 +590,12 @@ Where requests meet
    * - Ring reset during a configuration copy
      - Taken whole or dropped, as given under Clocks and resets, never a mixture.
        ``COPY_BUSY`` reads 0 after the ring reset.
+
+Revision 1
+----------
+
+This chapter describes interface revision 2. Releases 1.0 to 1.2 carry revision 1, which
+differs in two places only: ``tri_data[433]`` is reserved and 0, and ``ID`` reads
+0x424C4D01. Release 1.3 carried revision 2 as a change in the metal layers on eight spare
+gates. Software that must serve both revisions reads ``ID`` before it relies on
+``first_of_tile``.

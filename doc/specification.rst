@@ -84,7 +84,7 @@ Units
    * - Primitive assembly (``blm_primitive_assembly``)
      - vertex
      - bus register, five-entry output FIFO with a registered head at the east edge,
-       tile position, end-of-tile transfers
+       tile position, end-of-tile transfers, ``first_of_tile``
    * - Ring node (``blm_ring_node``)
      - ring
      - slot register, register decode, staging and holding registers, ring side of both
@@ -212,6 +212,17 @@ the bus register and gives the position of the tile that the bus register is pro
 and the head, which frees the entry when the end-of-tile transfer leaves the port. The FIFO's head is a register that drives ``tri_valid`` and
 ``tri_data``. Each pop returns a credit. The end-of-tile transfer pops the tile FIFO when it
 leaves the port.
+
+Bit 433 of the head register is ``first_of_tile``. The core reset sets it, every accepted
+transfer (``tri_valid`` and ``tri_ready``) loads it with the head's own ``end_of_tile``, and
+it holds otherwise, so the flag of the entry in the head tells whether the transfer before
+it ended a tile. The flag does not follow the head's load enable, so a core reset under a
+held transfer also sets it. Bit 433 of the bus register and of the four store entries is
+never read, so synthesis leaves it out. The reserved bits 447:434 stay in the bus, store and
+head registers, which load them with 0 like every other field. They are kept so that every
+bit of ``tri_data`` leaves the block from the head register, with one clock-to-output delay
+against the port budget, and so that a later revision can give them a meaning without a new
+path to the port.
 
 Ring node and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,7 +409,7 @@ distance) of a group's outline. An ECO net of 20 um on M3 (0.158 fF and 32 ohm a
 driven by a spare gate's x1 output (about 5.1 ps a femtofarad at SS) adds about 17 ps, which
 is within the 20 ps of setup margin that the tree stage keeps for routing. A spare
 flip-flop's output is weaker (6.6 ps a femtofarad, 22 ps over the same net), but it starts a
-path of its own. The ECO holds its new nets to M2 to M4, so that the M5 straps and the
+path of its own. An ECO keeps its new nets on M2 to M4, so that the M5 straps and the
 clock trunks on M6 and M7 keep their place. Covering the cut rows between the banks and
 stream buffers to 20 um takes 71 groups, and the 25 others follow the logic. The largest
 distance from a site to a group is 19.3 um (run r14).
@@ -456,100 +467,11 @@ after the scan swap, with 13,483 um\ :sup:`2` of macros. At 52% that sets the co
 239.328 x 192.240 um. The outline is fixed in ``flow/outline.json``. Later RTL changes
 need a reason from a report, a review or a failing test.
 
-Revision 2
-----------
-
-Revision 2 (release 1.3) adds ``first_of_tile`` on ``tri_data[433]`` and reads 0x424C4D02
-from ``ID`` (the interface chapter gives both revisions). It is made in the metal layers
-alone, on the spare cells of release 1.1, because release 1.2's base layers are committed.
-The frozen RTL, model, bench and flow still build 1.2. Revision 2 is the patch
-``eco/revision2.patch``, which make applies to a copy under the build folder, and the layout
-change is the scripted stage in ``eco/``.
-
-Logic
-~~~~~
-
-The flag is bit 433 of the assembly unit's head register, ``u_assembly.head[433]``, which
-synthesis of revision 1 keeps on the gated clock of ``g_gate[10]`` although it always loads
-0. In the patched RTL the core reset sets it, every accepted transfer loads it with the
-head's own ``end_of_tile`` (bit 429), and it holds otherwise, so the flag of the entry in
-the head tells whether the transfer before it ended a tile. It does not follow the head's
-load enable, so a reset under a held transfer also sets it. Bit 433 of the bus register and
-of the four store entries is no longer read, but their cells stay in the layout, so the
-patched RTL marks ``bus`` and ``store`` with ``keep`` and the resynthesised netlist keeps
-them for equivalence.
-
-In the layout only the D input of ``head[433]`` changes. Its clock, scan position and port
-driver stay. The next state is built from the head register's own hold net (``tri_valid``
-and not ``tri_ready``), which is already wired to the head's bits:
-
-    D = reset or (hold ? flag : (tri_valid ? end_of_tile : flag))
-
-``ID`` is a constant of the ring node's read multiplexer. Bit 0 is cleared and bit 1 set
-where an answered read of slot address 0 is loaded into the ring slot, at the D inputs of
-``u_ring.ring_out_data[0]`` and ``[1]``, which the ring clock times at 10 ns.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Inputs
-     - Output
-   * - ``spare_g072_nand2x1_0``
-     - not ``tri_valid``, not flag
-     - ``tri_valid`` or flag
-   * - ``spare_g072_oai21x1_0``
-     - not ``tri_valid``, ``end_of_tile``, the NAND2 above
-     - inverted value when the head is free
-   * - ``spare_g072_nor2x1_0``
-     - hold, the OAI21 above
-     - value when the head is free and not held
-   * - ``spare_g072_aoi21x1_0``
-     - hold, flag, the NOR2 above
-     - inverted next state before reset
-   * - ``spare_g072_nand2x1_1``
-     - not reset, the AOI21 above
-     - next state, to ``head[433]/D``
-   * - ``spare_g003_nor2x1_0``
-     - not (answered read), slot address nonzero
-     - ID read
-   * - ``spare_g003_nor2x1_1``
-     - ID read, old bit 0 inverted
-     - bit 0, to ``ring_out_data[0]/D``
-   * - ``spare_g003_oai21x1_0``
-     - not (answered read), slot address nonzero, old bit 1 inverted
-     - bit 1, to ``ring_out_data[1]/D``
-
-Group 72 is the group nearest ``head[433]`` (7 um), and group 3 the one nearest the ring
-slot's low bits (9 um). No spare flip-flop, buffer or tie cell is used, so no chain and no
-tree changes. ``eco/spares.csv`` lists the eight spares with their functions. The inputs come
-from the nearest pin of each existing net: not ``tri_valid`` and ``end_of_tile`` from about
-100 um and 84 um away, the synchronized reset (not reset) from a pin of one of its buffered nets 81 um away,
-and the rest from within 17 um.
-
-Layout
-~~~~~~
-
-The stage starts from 1.2's finished DEF, which must equal the one recorded for run r16
-(``eco/start.sha256``), and runs four steps:
-
-#. ``eco/edit.tcl`` moves the 30 pins on 1.2's database, drops the wiring of each net that
-   lost a pin (all on M1 to M4: the tie nets of the two groups and the three old D nets) and
-   writes the route list;
-#. ``eco/route.tcl`` routes the list in a scratch session from the patched DEF, where every
-   other net near the change is held as special wiring and the rest leave the session. Each
-   net that gains pins is routed as a branch from its new pins to its nearest existing pin,
-   on M2 to M4;
-#. ``eco/splice.py`` adds the branches to the nets' wiring in the patched DEF and gives the
-   new and rerouted nets their wiring;
-#. ``eco/finish.tcl`` reads the spliced DEF, checks rules and antennas, and writes the
-   database, netlist and parasitics.
-
-No cell is added, removed, moved or resized, and fill and taps stay. The router never sees
-1.2's wiring as its own, so it cannot move neighbours or clock trunks. V4 to M9 keep 1.2's
-shapes, and the masks of the revision are M1 to M4 and V1 to V3. The ``[frozen]`` table of
-``signoff/blm_rev2.toml`` holds ports, placement, base layers, clock tree, pins, pin order,
-outline and the layers V4 to M9 against 1.2's DEF.
+The only change since is interface revision 2 (``first_of_tile`` and the ``ID`` value
+0x424C4D02). Release 1.3 made it in the metal layers alone on release 1.2's base layers,
+with five spare gates of group 72 for the flag and three of group 3 for the low bits of
+``ID``. It is now part of the RTL and is built from synthesis on like the rest of the
+block, so no spare is in use.
 
 Planned size
 ------------

@@ -26,19 +26,24 @@ Runs
    * - ``backpressure``
      - back-pressure during fills, exact fill counts from reset, a long level-0 tile then
        empty tiles, all-empty tiles, tile (127, 127) with level-0 start 0x3FFF and
-       ``level0_empty``, address carries, counters past 2\ :sup:`16`
+       ``level0_empty``, address carries, counters past 2\ :sup:`16`, ``tri_ready`` held
+       low on a waiting END and after each accepted END, so that the next tile's first
+       transfer waits across the boundary (case setting ``boundary_hold``)
    * - ``config``
      - ``VERTEX_BASE`` and vertex data changes by ``COMMIT`` and ``FLUSH``, commits during
        traffic, refused commits retried, jobs waiting in the port buffer across commits
    * - ``errors``
      - error responses on fills and list bursts, kind 3, a block ending in a primitive,
-       sequence errors, back-to-back short tiles, over 2\ :sup:`16` tiles
+       sequence errors, back-to-back short tiles (a first transfer accepted in the cycle
+       after an END), an empty tile, over 2\ :sup:`16` tiles
    * - ``reset_core``, ``reset_ring``, ``reset_min``
      - each reset alone in mid-traffic, the first access after each reset, both resets at
        their minimum length alone and together, test mode after a ring reset; in
-       ``reset_ring`` also a commit held behind a tile that ``tri_ready`` holds until three
-       core cycles into a ring reset, which drops the copy, and the waiting job run with the
-       old configuration
+       ``reset_core`` also three core resets while triangle setup holds a transfer (on a
+       primitive with eight more transfers of its tile behind it, on a tile's first
+       transfer, and on the END of a tile with primitives); in ``reset_ring`` also a commit
+       held behind a tile that ``tri_ready`` holds until three core cycles into a ring
+       reset, which drops the copy, and the waiting job run with the old configuration
    * - ``sweep`` (core, ring, both)
      - a reset started in each cycle of the configuration and status handshakes
    * - ``cache``
@@ -60,6 +65,28 @@ four-state simulation from a random start with the clock gates closed, and check
 control output is unknown after reset. It was seen to fail on a copy with an output register
 left without reset.
 
+Tile boundaries and ID
+----------------------
+
+The model sets ``first_of_tile`` on the first transfer of every tile, and the bench compares
+it, with bits 447:434 at 0, on every transfer of every run. Every read of ``ID`` expects
+0x424C4D02, which is written out in the bench rather than taken from the package, so a
+wrong ``BLOCK_ID`` fails. The runs ``reset_core``, ``backpressure`` and ``errors`` hold the
+cases aimed at the flag (see Runs), and each fails if its case did not happen. When
+revision 2 was made for release 1.3, the bench was seen to fail all twelve runs on revision
+1's RTL (``ID`` reads 0x424c4d01) and on revision 1's RTL with only ``BLOCK_ID`` raised
+(``first_of_tile`` 0 on the first transfer).
+
+``make revision2-mutants``, a step of ``make ci``, applies 44 hand-written mutants of this
+logic, one at a time, to copies of ``rtl/`` and runs the bench on each until a run fails or
+times out (120 s), with ``reset_core``, ``backpressure`` and ``errors`` first. Twelve
+mutants change the flag: the reset value and the lost reset, the flag loaded on
+``tri_valid`` alone, on ``tri_ready`` alone or on the head's load enable, the load inverted,
+stuck at 0 or 1 or taken from the entry that comes in, the hold cleared or set, and the
+flag moved to bit 447. The other 32 each invert one bit of ``ID``. The target fails unless
+every mutant is caught, and a mutant whose edit changes nothing or that does not build
+counts as not caught. In release 1.3 all 44 were caught, most by ``reset_core``.
+
 Coverage and mutants
 --------------------
 
@@ -67,7 +94,8 @@ Run with the sign-off command, first alone (``--only bench,coverage,mutants``, r
 the run table) and then in the whole runs r08 and r09, on the frozen RTL with the twelve
 runs: 100% of lines (767) and of branches (339), 30 of 30 mutants over all modules and 20 of
 20 in control logic caught, with one more control mutant proved equivalent. No mutant
-survives.
+survives. These figures were taken on interface revision 1. Every whole sign-off run
+measures coverage and runs the mutants again on the design as it stands.
 
 The earlier whole run r06 (full2, eleven runs) left four survivors, because the
 interface then left the replacement order and the conflict count to timing and allowed a
@@ -108,7 +136,9 @@ the SLVT share (``make check-vt``), the hold-buffer area (``make check-hold-area
 against full-load power of the standard cells (``make check-idle-power``), the floorplan and
 scan targets (``make check-floorplan``), the layer RC fit (``make rc-check``) and the timing
 views against flat timing of the ports (``make check-abstract``). Each was seen to fail once
-on a broken input. ``make signoff`` runs all of them on the layout that it builds.
+on a broken input. ``make signoff`` runs all of them on the layout that it builds. There
+``make check-abstract`` also compares the LEF with that of release 1.3 pin by pin, and
+requires a copy with one pin moved to fail.
 
 The merge latency is measured by ``make check-merge-latency``, a short Verilator testbench of
 the eight stream buffers and the merge tree. One entry is sent from each level in turn while
@@ -143,64 +173,3 @@ named endpoint under extraction beside the same path under the global-route esti
 by stage, with each net's length by layer in the global and the detailed route. It reads the
 extraction of the last ``rc-check`` on the same database. The delay of a stage includes the
 wire delay from the net before it, so a late wire shows on the stage after its net.
-
-Revision 2
-----------
-
-Revision 2 is verified on the patched copy that ``make rev2-src`` builds under
-``build/rev2/src``. The patched model sets ``first_of_tile`` on the first transfer of every
-tile, and the patched bench compares it, with bits 447:434 at 0, on every transfer of every
-run. Every read of ``ID`` expects 0x424C4D02, written out in the bench rather than taken from
-the package, so a wrong ``BLOCK_ID`` fails. The run count stays at twelve, and the new cases
-are folded into three runs, none of which lost a case:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Added
-   * - ``reset_core``
-     - three core resets while triangle setup holds a transfer: on a primitive with eight
-       more transfers of its tile behind it, on a tile's first transfer, and on the END of a
-       tile with primitives
-   * - ``backpressure``
-     - ``tri_ready`` held low on a waiting END and after each accepted END, so the next
-       tile's first transfer waits across the tile boundary (case setting ``boundary_hold``)
-   * - ``errors``
-     - requires tiles back to back (a first transfer accepted the cycle after an END) and an
-       empty tile
-
-The first transfer after reset and after each END is checked in every run, and each run
-fails if the case that it was given did not happen. The patched bench passes its twelve runs
-on the patched RTL and fails all twelve on the frozen RTL (``ID`` reads 0x424c4d01) and on the
-frozen RTL with only ``BLOCK_ID`` raised (``first_of_tile`` 0 on the first transfer). The
-frozen bench still passes on the frozen RTL.
-
-``make rev2-mutants`` applies 44 hand-written mutants of the new logic, one at a time, to
-copies of the patched RTL and runs the patched bench on each until a run fails or times out
-(120 s). They are the reset value and the lost reset of the flag, the flag loaded on
-``tri_valid`` alone, on ``tri_ready`` alone or on the head's load enable, the load inverted,
-stuck at 0 or 1 or taken from the entry that comes in, the hold cleared or set, the flag
-moved to bit 447, and each of the 32 bits of ``ID``. All 44 are caught, most by
-``reset_core``. ``make ci-rev2`` runs the sign-off command's lock, design and bench checks on
-the patched copy and the mutants, and is part of ``make ci``. Coverage and the drawn mutants
-of the whole patched design are judged in the full sign-off run.
-
-The ECO database is checked by the same project steps as 1.2's, with three additions:
-
-* ``make eco-start`` compares 1.2's finished DEF with the checksum that run r16 recorded
-  (``eco/start.sha256``) before the change starts, and requires a copy with one coordinate
-  changed to fail the same comparison.
-* ``make check-spares`` reads ``eco/spares.csv`` on the ECO database (``SPARE_USED``), leaves
-  the listed spares out of the tie and open-output items, checks every other spare as before,
-  and fails a listed spare that is still tied. Its third negative run takes one used spare off
-  the list and must fail on ``spare_tied``.
-* ``make check-abstract`` also compares 1.3's LEF with 1.2's pin by pin (the writer orders the
-  supply pins differently after a DEF is read), and requires a copy with one pin moved to
-  fail.
-
-``make eco-report`` lists the used spares with the distance to what they drive, the new
-wiring of each changed net by layer, and the GDS layers that differ from 1.2's. The layer RC
-fit and check time the flow's own global routes against extraction, and the spliced database
-has none, so ``make signoff`` runs them on 1.2's database. The 24 changed nets are judged
-only by sign-off's extracted timing.
