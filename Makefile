@@ -16,6 +16,7 @@ include scripts/checks.mk
 include scripts/abstract/abstract.mk
 include scripts/mutants/revision2.mk
 include scripts/gates/gates.mk
+include scripts/power/power.mk
 
 .PHONY: help check-setup ci-signoff equiv-place early ci signoff picture
 
@@ -28,7 +29,7 @@ help:
 	@echo "checks:    checks check-scan check-vt check-hold-area check-idle-power check-merge-latency"
 	@echo "           check-spares check-spares-placed check-floorplan check-floorplan-final check-abstract"
 	@echo "           rc-fit rc-check rc-table"
-	@echo "reports:   report-paths rc-trace"
+	@echo "reports:   report-paths rc-trace power-run power-table load-rates"
 	@echo "pictures:  picture"
 
 # every tool and file that the targets use, besides the team's own tools
