@@ -49,7 +49,14 @@ export BUMP_PAD = 16
 export PDN_MESH_PITCH = 10
 export PDN_MESH_WIDTH = 1.6
 
-# clock nets that get the tree's wide-spacing rule
+# clock tree: cells, sinks per leaf cluster, and the nets that get the wide-spacing rule
+# With the entry clock gates the tree's depth and insertion delay move by tens of picoseconds
+# with the cluster size (trials c1 to c12 in the run record of release 1.4); 60 sinks a leaf kept the mean
+# insertion within 5 ps of the published figures at SS and FF, with the clock slew at a register
+# under 50 ps at SS.
+export CTS_BUF_LIST ?= BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF ?= BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE ?= 60
 export CTS_APPLY_NDR ?= half
 
 # scan

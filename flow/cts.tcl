@@ -95,8 +95,15 @@ utl::info FLW 975 "[llength $macro_clocks] macro clock pins taken off their nets
 
 # clock tree
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
-  -apply_ndr $::env(CTS_APPLY_NDR) \
+set cluster_options {}
+if { [info exists ::env(CTS_CLUSTER_SIZE)] } {
+  lappend cluster_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+}
+if { [info exists ::env(CTS_CLUSTER_DIAMETER)] } {
+  lappend cluster_options -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -apply_ndr $::env(CTS_APPLY_NDR) {*}$cluster_options \
   {*}$cts_tool_options
 report_cts -out_file $reports/cts_tree.rpt
 utl::info FLW 978 "[hold_clock_trunks $::env(CLK_TRUNK_LAYERS)] clock trunk nets on $::env(CLK_TRUNK_LAYERS)"

@@ -97,15 +97,20 @@ proc report_stage_margins { stage } {
 
 # insertion delay and skew at the registers of each clock and corner, midway between the early
 # and the late arrival as sign-off takes it; macros and clock gates are no registers here
+proc register_clock_pins { clock } {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set inst [get_property $pin instance]
+    if { ![get_property $inst is_clock_gate] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc report_register_clocks { } {
   foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-    set pins {}
-    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-      set inst [get_property $pin instance]
-      if { ![get_property $inst is_clock_gate] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
-        lappend pins $pin
-      }
-    }
+    set pins [register_clock_pins $clock]
     foreach corner [lmap scene [get_scenes -modes func] { get_name $scene }] {
       set arrivals [lmap pin $pins { clock_arrival $pin $corner }]
       set first [tcl::mathfunc::min {*}$arrivals]
