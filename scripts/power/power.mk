@@ -22,7 +22,7 @@ $(LOAD_BIN): $(SIM_FILES) $(BENCH_FILES) scripts/power/load_trace.sv
 	@mkdir -p $(POWER_BUILD)/trace
 	verilator --binary --timing --trace -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint \
 	  -Wno-style --timescale 1ns/1ps -y rtl --top-module load_trace -Mdir $(POWER_BUILD)/trace -o Vload_trace \
-	  $(SIM_FILES) $(abspath $(BENCH_FILES)) scripts/power/load_trace.sv > $(POWER_BUILD)/trace/build.log 2>	  $(SIM_FILES) $(BENCH_FILES) scripts/power/load_trace.sv > $(POWER_BUILD)/trace/build.log 2>&1 \1 \
+	  $(SIM_FILES) $(abspath $(BENCH_FILES)) scripts/power/load_trace.sv > $(POWER_BUILD)/trace/build.log 2>&1 \
 	  || { tail -20 $(POWER_BUILD)/trace/build.log; exit 1; }
 
 load-rates: $(LOAD_BIN)
