@@ -159,12 +159,12 @@ section of the Bin list merger specification gives from the cycle before, forced
 included. Every one of the twelve runs must end with ``BENCH PASS`` and ``GATE PASS``, and a
 run in which no cycle was compared fails.
 
-``make gate-mutants`` runs the gate check and then twelve mutants of the enables. Each is an
+``make gate-mutants`` runs the gate check and then thirteen mutants of the enables. Each is an
 edit of one RTL file, applied to a copy of ``rtl/`` and built with the wrapper. The runs
 ``workload``, ``config`` and ``reset_core`` go first and the other nine follow. A mutant is
 caught by the first run that fails the bench or the gate check or exceeds 120 s. A mutant
 whose edit changes nothing or does not build counts as not caught, and the target fails
-unless all twelve are caught. It is a step of ``make ci``.
+unless all thirteen are caught. It is a step of ``make ci``.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +195,12 @@ unless all twelve are caught. It is a step of ``make ci``.
      - the skid enables ignore whether ``job_ready`` will be 1
    * - ``start_always_open``
      - the start block gate held open
+   * - ``config_admit_inverted``
+     - ``admitting`` inverted in the configuration gate's enable
 
-In a trial all twelve were caught, eleven by ``workload`` and one by ``backpressure``.
+In a trial all thirteen were caught, twelve by ``workload`` and one by ``backpressure``. The
+mutants ``force_admit_inverted`` and ``config_admit_inverted`` answer the two survivors that sign-off's mutant check left in the
+forced opening in run r20.
 
 The spare cells are checked by ``make check-spares`` on the finished layout (in ``make
 checks``) and by ``make check-spares-placed`` on the placed block (in ``make ci``). It reads

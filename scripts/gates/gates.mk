@@ -35,7 +35,7 @@ check-gates: $(GATE_BIN)
 # open or close a gate in the wrong cycle; each must fail the gate check or the bench
 GATE_MUTANTS := force_admit_inverted store_valid_stuck tile_force_lost beat_valid_inverted \
   landing_always_open landing_write_off store_pointer_off config_force_lost high_carry_lost \
-  status_request_ignored skid_ready_ignored start_always_open
+  status_request_ignored skid_ready_ignored start_always_open config_admit_inverted
 GATE_FILE_force_admit_inverted := rtl/blm.sv
 GATE_EDIT_force_admit_inverted := s/copy_pending \|\| admitting;/copy_pending || !admitting;/
 GATE_FILE_store_valid_stuck := rtl/blm_primitive_assembly.sv
@@ -60,6 +60,9 @@ GATE_FILE_skid_ready_ignored := rtl/blm_job_intake.sv
 GATE_EDIT_skid_ready_ignored := s/skid_count_next != 2\x27d2 && skid_write_next/skid_write_next/
 GATE_FILE_start_always_open := rtl/blm_job_intake.sv
 GATE_EDIT_start_always_open := s/gates_force_open \|\| skid_count_next != 2\x27d0\)/gates_force_open || 1\x27b1)/
+
+GATE_FILE_config_admit_inverted := rtl/blm_core_control.sv
+GATE_EDIT_config_admit_inverted := s/\(rst \|\| copy_pending \|\| admitting\)/(rst || copy_pending || !admitting)/
 
 GATE_MUTANT_DIR := $(GATE_BUILD)/mutants
 GATE_MUTANT_ORDER := +test=workload +test=config +test=reset_core
