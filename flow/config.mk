@@ -85,6 +85,10 @@ export SPARE_REACH_UM = 20
 
 # slew at the output ports in the flow's repairs, derived in the specification's floorplan chapter
 export OUTPUT_SLEW_PS = 80
+# and at every cell between a register and an output port, sized at global route: with the
+# output ports' 80 ps, 1 of the 200 worst arrivals read 5.4% late after detailed routing; with
+# 60 ps the largest was +3.8%, with 50 ps +5.0% (trials of release 1.4's run record)
+export OUTPUT_PATH_SLEW_PS = 60
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -132,6 +132,47 @@ if { $step == "global" } {
   reset_dont_use
   set_dont_use [get_lib_cells -quiet $kit(cells_dont_use_layout)]
 
+  # output paths held to a slew limit
+  # a weak cell on a long net between a register and an output port read up to 19 ps late under
+  # the estimate after detailed routing (run r20, tri_data[433] and tri_valid), so each such cell
+  # is sized up, one size at a time, until its slew at SS is within OUTPUT_PATH_SLEW_PS
+  set resized 0
+  foreach port [all_outputs] {
+    foreach cell [get_fanin -to $port -flat -only_cells] {
+      if { [get_property $cell is_sequential] } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if { $inst == "NULL" || [$inst isDoNotTouch] } {
+        continue
+      }
+      foreach step {1 2 3 4} {
+        set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+        if { [get_property $output slew_max] <= $::env(OUTPUT_PATH_SLEW_PS) } {
+          break
+        }
+        set master [[$inst getMaster] getName]
+        if { ![regexp {^([A-Z0-9]+)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> family size fast flavour] } {
+          break
+        }
+        set larger {}
+        foreach candidate [get_lib_cells -quiet */${family}x*_$flavour] {
+          set name [get_name $candidate]
+          if { [regexp "^${family}x(\\d+)f?_$flavour\$" $name -> candidate_size] && $candidate_size > $size
+               && $name ni $kit(cells_dont_use_layout) && ($larger == {} || $candidate_size < [lindex $larger 0]) } {
+            set larger [list $candidate_size $name]
+          }
+        }
+        if { $larger == {} } {
+          break
+        }
+        replace_cell [get_full_name $cell] [lindex $larger 1]
+        incr resized
+      }
+    }
+  }
+  utl::info FLW 996 "$resized cells on output paths sized up to $::env(OUTPUT_PATH_SLEW_PS) ps of slew"
+
   # legalized cells, routes redone
   global_route -start_incremental
   detailed_placement
