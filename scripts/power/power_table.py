@@ -170,7 +170,8 @@ def main():
         cells = [last[unit]["registers"]] + [last[unit][kind] for kind in CLASSES[:2] + CLASSES[4:]]
         lines.append(f"{unit}\t" + "\t".join(f"{value:.3f}" for value in cells))
     lines.append("")
-    groups = sorted({group for _, data in runs for group in data[3]}, key=lambda group: -runs[0][1][3][group])
+    groups = sorted({group for _, data in runs for group in data[3]},
+                    key=lambda group: -max(data[3][group] for _, data in runs))
     lines.append("register group (mW)\t" + "\t".join(names))
     for group in groups[:args.groups]:
         lines.append(f"{group}\t" + "\t".join(f"{data[3][group]:.3f}" for _, data in runs))
