@@ -185,7 +185,8 @@ the result to the settings.
 Metal-only changes
 ------------------
 
-The stage in ``eco/`` carries over as the way to change a finished block in metal. Its
+The stage in ``eco/`` of release 1.3 (commit 1b9209e) carries over as the way to change a
+finished block in metal; the main line dropped it with release 1.4, whose layers are all new. Its
 splice (``eco/splice.py``) and finishing session (``eco/finish.tcl``) work on any block, and
 the scratch routing session (``eco/route.tcl``) needs only the route list that an edit
 writes. The edit (``eco/edit.tcl``) and the used-spare list are the block's own. A later

@@ -8,7 +8,9 @@ none), and the test or run that covers it. Rows C1 to C9 came up while the block
 rows E1 to E6 while the spare cells were designed and first built (run sp1), and rows F1
 to F3 when release 1.1 missed the layer RC arrivals (runs r12, r14, t9, t10 and r16), and
 rows ECO1 to ECO3 from the review of the plan for the metal-only revision of release 1.3
-(run r18).
+(run r18), and rows P1 to P5 from the review of the plan for the power recovery of release
+1.4 (runs r20 and r22). The metal-only stage that rows ECO1 to ECO3 name lives at release 1.3's commit
+(1b9209e), where ``make rev2-mutants`` ran the mutants that ``make revision2-mutants`` now runs.
 The last column says what the covering test or run has shown: bench results on the frozen RTL
 (ceb838a) and its bench, layout results on run r08 unless another run is named.
 
@@ -429,3 +431,73 @@ The last column says what the covering test or run has shown: bench results on t
        run with one used spare left off the list)
      - 7 of 7 items passed; the list without ``spare_g072_nand2x1_0`` fails on
        ``spare_tied`` (r18)
+   * - P1
+     - In the full-load window ``tri_ready`` is high and one primitive leaves per cycle, so the
+       assembly unit's bus and head registers and the root node's slots load on every edge,
+       and the store's write depends on the same cycle's ``tri_ready``, which an enable
+       computed a cycle ahead cannot see. Gating them, or data-gating comparators of idle
+       slots, saves nothing there and adds gates and enable flops.
+     - high
+     - Candidates ranked by their load rate in the full-load window (``make load-rates``) and
+       their share of the power table (``make power-table``). Entry gates only where the write
+       index is known a cycle ahead: the landing-buffer beats (load rate 1.5 to 1.7%), the
+       store entries (0% at full load; the write slot opens behind a busy head, since
+       ``tri_ready`` is not known a cycle ahead), and rarely loaded wide registers of the
+       core control and job intake. The head, bus, root slots and lookahead entries (load
+       rate 1.0) stay on their group gates. The tag array stays ungated (see P5).
+     - the run record's power table by unit, class and register group, before and after
+       (baseline t12, gates t14, release r22)
+     - standard cells 28.45 mW on the folded baseline, 19.95 mW with the gates, 20.14 mW in
+       release 1.4 (r22)
+   * - P2
+     - The worst layer RC arrival of 1.3 is +3.98% against 5% (``tri_data[153]``, about 6 ps of
+       room). Downsizing brings weak cells onto long nets among the 200 worst paths; one INVx1
+       stage on a 5 to 12 fF net reads about 17 ps late under the estimate (1.1's layout).
+     - high
+     - No recovery by downsizing or threshold swap after routing in release 1.4: the goal was
+       met by the entry gates alone, so no cell was weakened. Run r20 still failed the check on
+       two output arrivals (+8.69% at ``tri_data[433]``, +7.70% at ``tri_valid``) behind x1 and
+       x2 cells that repair had left on long nets, so every cell between a register and an
+       output port is now sized at global route until its slew at SS is within 60 ps (336
+       cells). The layer RC check runs on every kept layout.
+     - ``make rc-check`` in ``make signoff``; trials t15 to t17 (80, 60 and 50 ps)
+     - r20 failed (2 of 200 beyond 5%); r22 passed, every layer within 4.4%, largest arrival
+       +3.80%
+   * - P3
+     - Removing a tree stage moves the block's insertion delay, which the chip balances its
+       own tree against; the AXI and tile-job neighbours then launch late into their budgets
+       and the triangle-setup receivers lose hold, while the LEF is unchanged. Port registers
+       also sit in sign-off's window around the mean insertion.
+     - medium
+     - The entry gates changed the tree's depth from one build to the next (mean at SS from
+       277.5 to 332.9 ps over twelve trials of the tree's cells and cluster size on one
+       placement). The kept setting (60 sinks a leaf cluster, the same cells) lands within
+       5 ps of the published 285.1 and 175.9 ps. A buffer between the port and the root was
+       tried as a fine trim and rejected: one stage moved the mean by 21 to 30 ps at SS.
+     - the flow's insertion report (FLW-0961) on the clean run, sign-off ``clocks``
+     - mean 284.0 ps at SS and 175.5 ps at FF (flow), 286.8 and 177.9 ps (sign-off); sign-off
+       ``clocks`` passed (r22)
+   * - P4
+     - The idle check divides by its own full-load figure (29.86 mW on 1.3), so with idle at
+       3.26 mW it fails below about 21.7 mW of full load. Gating the landing buffers alone
+       removes about 4 mW at full load and nothing in idle.
+     - medium
+     - Both figures tracked on each kept layout. The configuration copy, the counters' upper
+       halves, the status holding register and the job intake's entries are gated as well,
+       which cuts power on the free clock in idle.
+     - ``make check-idle-power`` on each kept layout and in the clean run
+     - 11.85% on the folded baseline (3.45 of 29.15 mW), 9.93% with the gates (2.00 of
+       20.13 mW, t13), 10.37% in release 1.4 (2.13 of 20.51 mW, r22)
+   * - P5
+     - A FLUSH written at a frame boundary is taken while the block is idle. A new tag-array
+       gate whose enable follows lookups and fills is closed then, so the tags get no edge and
+       stay valid, and the next frame hits a stale handle.
+     - medium
+     - Every new enable is also true during reset, while a copy is pending and while a tile
+       is admitted (``gates_force_open``), as the group enables are. The tag array itself
+       stays ungated, because its allocation cannot be predicted a cycle ahead.
+     - the locked bench's configuration and cache runs, the four-state reset check,
+       ``make check-gates`` (every gate against its specification, the forced opening
+       included), ``make gate-mutants``
+     - bench 16 of 16 (r22); check-gates 12 of 12 runs; 13 of 13 gate mutants caught, the
+       lost and inverted forced openings among them

@@ -303,3 +303,86 @@ the paths, the diagnosis and what followed.
      - 0
      - 71,539 placed
      - 10,743
+   * - t12 folded baseline (record r22)
+     - 3005821 (revision 2 in the RTL), flow unchanged
+     - finished block, sign-off ``power`` alone, idle check
+     - +117.0 (flow)
+     - 0
+     - +12.6 at FF (flow)
+     - 0
+     - not run
+     - 59,733 synthesized
+     - not counted
+   * - t13, t14 entry clock gates (record r22)
+     - first gated RTL (t13), ad4c7ab (t14); flow unchanged
+     - finished block, sign-off ``power`` alone (t14), idle check (t13)
+     - +172.7 (t13), +149.2 (t14) (flow)
+     - 0
+     - +10.1, +11.8 at FF (flow)
+     - 0
+     - not run
+     - not counted
+     - not counted
+   * - c1 to c12 tree trials (record r22)
+     - ad4c7ab, t14's placement; tree cells and leaf cluster sizes
+     - tree stage alone; 60 sinks a leaf (c10) adopted
+     - +6.9 to +129.3 after the tree (flow)
+     - 0
+     - +15.0 (margin)
+     - 0
+     - not run
+     - not counted
+     - not counted
+   * - r20 first clean ``make signoff --record`` of release 1.4
+     - 814abf8
+     - sign-off PASS (28, lock compared, power goal met); ``rc-check`` failed (2 of 200
+       arrivals beyond 5%, +8.7% at ``tri_data[433]``), so 1 of 8 steps failed
+     - +174.9 (sign-off)
+     - 0
+     - +12.8 at FF
+     - 0
+     - 0
+     - 59,455 synthesized, 74,867 placed
+     - 11,015
+   * - r21 release run on r20's build
+     - 814abf8, records of dc6c248
+     - stopped after 17 minutes (the 17 checks that had ended passed), when r20's layer RC miss called
+       for a new release commit; no verdict
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as r20
+     - as r20
+   * - t15 to t17 output-path sizing trials (record r22)
+     - 814abf8 with the output-path sizing at 80 (t15), 60 (t16) and 50 ps (t17)
+     - routed block and ``rc-check`` (largest arrival +5.41%, +3.80%, +4.98%); t16 adopted
+     - +164.5 (t15), +166.9 (t16), +162.9 (t17) (flow)
+     - 0
+     - +12.9, +13.1, +12.9 at FF (flow)
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
+   * - r22 release 1.4, clean ``make signoff --record``
+     - 5976c16
+     - sign-off PASS (28, lock compared, power goal met, 20.14 mW); every project step
+       passed, ``rc-check`` included (largest arrival +3.80%)
+     - +170.7 (sign-off)
+     - 0
+     - +12.9 at FF
+     - 0
+     - 0
+     - 59,455 synthesized, 74,867 placed
+     - 11,020
+   * - r23 release run on r22's build
+     - 5976c16, records of 6059179
+     - sign-off ``--release``, PASS (29), record 24 of 24 within 2% of r22
+     - +170.7 (sign-off)
+     - 0
+     - +12.9 at FF
+     - 0
+     - 0
+     - 74,867 placed
+     - 11,020
