@@ -110,7 +110,18 @@ the global and detailed routes agree on their layers.
 Weak drivers magnify the small differences that remain. The flow's repairs therefore hold
 every output port to 80 ps of slew at SS (``OUTPUT_SLEW_PS``), because timing repair leaves
 x1 cells on output paths with slack, and those stages read 15 to 20 ps late (run r16's
-record).
+record). The port limit alone does not reach the cells further back on the path: release
+1.4's first clean run read two output arrivals 7.7 and 8.7% late behind x1 and x2 cells on
+8 to 12 fF nets. Every cell between a register and an output port is therefore sized at
+global route, one size at a time, until its slew at SS is within 60 ps
+(``OUTPUT_PATH_SLEW_PS``); at 80 ps one arrival stayed beyond 5%, and 50 ps changed three
+times as many cells for no gain (run r22's record).
+
+With clock gates at the root of many small branches, the tree's depth and its mean insertion
+delay move by tens of picoseconds with its cells and leaf cluster size (``CTS_BUF_LIST``,
+``CTS_ROOT_BUF``, ``CTS_CLUSTER_SIZE``). A block whose chip balances against a published
+insertion delay reads the flow's report (FLW-0961) after every change and sets the cluster
+size for it, as release 1.4 did (run r22's record).
 
 Scan chain ends
 ---------------
