@@ -16,7 +16,7 @@ Sign-off
     signoff 1.6d: blm (block, asap7); logs in /var/cache/blm-r08/build/signoff/blm
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the clone, so nothing was compared)
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 52 s
     PASS  placement    4 of 4 items passed, 65 s
