@@ -1,7 +1,18 @@
 # functional mode, in ps and fF
 
+# core clock period in ps: the configuration's CORE_PERIOD_PS, as a Tcl or an environment
+# variable, else the 1,000 MHz grade's 1000; the 850 MHz grade sets 1176. Every figure below
+# that follows the period is written from it.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 1000
+}
+
 # clocks
-create_clock -name clk_core -period 1176 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -66,7 +77,7 @@ set_output_delay {*}$ring -min 0 $ring_out
 # resets
 # both resets are asynchronous to either clock and reach only their synchronizers while
 # test_mode is 0; the bound keeps their arrival at all stages within one core period
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # asynchronous resets: removal is covered by the two-stage release of each synchronizer
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
@@ -81,9 +92,9 @@ for {set chain 0} {$chain < 30} {incr chain} {
 }
 set scan_ring_in [get_ports {scan_in[30] scan_in[31]}]
 set scan_ring_out [get_ports {scan_out[30] scan_out[31]}]
-set_input_delay {*}$core -max 353 $scan_core_in
+set_input_delay {*}$core -max [expr {round(0.3 * $core_period)}] $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
-set_output_delay {*}$core -max 353 $scan_core_out
+set_output_delay {*}$core -max [expr {round(0.3 * $core_period)}] $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
 set_input_delay {*}$ring -max 3000 $scan_ring_in
 set_input_delay {*}$ring -min 0 $scan_ring_in
@@ -94,10 +105,10 @@ set_output_delay {*}$ring -min 0 $scan_ring_out
 # the configuration and status crossings are four-phase handshakes through two-flop
 # synchronizers, and their holding registers stay still while the far side samples them; the
 # bound keeps every bit of a crossing within one core period of the others
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # ring to core crossing: the synchronizers take the place of a hold check
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # core to ring crossing, bounded alike
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # core to ring crossing: the synchronizers take the place of a hold check
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
