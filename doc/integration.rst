@@ -478,3 +478,77 @@ data changes at the same addresses, ``CONTROL.FLUSH`` empties the vertex cache.
 
 Software that must serve both interface revisions reads ``ID`` before it relies on
 ``first_of_tile``.
+
+Known limits and open items
+---------------------------
+
+Release 1.4 passed sign-off and every project check in run r22. The items below are known
+and not closed by a check. The open items can still be closed by later work on the block,
+and the known limits are properties of its models, views and checks that a chip must allow
+for.
+
+Open items
+~~~~~~~~~~
+
+The 1,000 MHz grade is being closed for release 1.5. Its configuration is
+``signoff/blm_1000.toml``, and no figure of it has been measured yet.
+
+Three power measures were planned for release 1.4, and only the first, the entry clock
+gates, was made. The tree stage was set for the published insertion delay rather than for
+fewer or smaller stages. Twelve trials of its cells and leaf cluster sizes found no smaller
+tree within the insertion window, and the kept tree has 775 buffers against release 1.3's
+641, at 0.14 mW more than the default tree. Recovery after routing (downsizing, threshold
+swaps, cheaper hold cells) was not made, because the goal was met with 4.7 mW to spare and
+a weakened cell on a long net is a risk to the layer RC arrivals.
+
+The tag array's handles (0.26 mW) and the crossbar's fill data register (0.13 mW) hold their
+value at full load and are not gated. The tag allocation cannot be predicted a cycle ahead,
+and the fill register was not taken up.
+
+With the branches of the entry gates, the skew of ``clk_core`` at SS grew from 39.9 to
+55.0 ps and the hold buffers from 2.37 to 4.24% of the cell area. Both are inside their
+limits and were not reduced.
+
+The mean insertion delay rests on the tree setting of 60 sinks a leaf cluster, which the
+twelve trials found. Between those trials the mean moved by up to 55 ps at SS. The flow
+reports it (message FLW-0961) and the sign-off ``clocks`` check judges the registers on port
+paths, but no project check holds the mean to the published 285.1 and 175.9 ps. A later
+change to the RTL or the flow must therefore read it again (see Clocks).
+
+The mutant check of the sign-off command lists survivors in the forced opening of the gates
+(``admitting`` inverted, run r20). They change no output, and its prover could not model
+the design. Its bars are met (29 of 30 and 19 of 20 in r22), and the project's gate mutants
+catch both kinds (Verification, Own checks).
+
+The changes of setup and hold slack against release 1.3 were not traced path by path. The
+record of run r22 gives the worst paths of both releases.
+
+``make ci`` took 51 minutes on a clean clone of 7cc38e9, well over the 20 minutes aimed at.
+Most of that time goes to the mutant builds. The 44 mutants of revision 2's logic and the
+13 gate mutants each build the testbench in Verilator, four at a time with two jobs each, and
+this parallelism was not raised to the machine's cores in release 1.4.
+
+Known limits
+~~~~~~~~~~~~
+
+The SRAMs have typical views only. Timing through them is derated by 10% at every corner
+and is an estimate, and so is their share of the power.
+
+The layer RC table prices every wire of a layer alike. Lone wires in channels and over
+macros therefore read high under the estimate (runs r07, r12, r16), and a weak cell on a
+long net reads late (run r20). The largest arrival difference of release 1.4 is +3.80%
+against the limit of 5%, after the output paths were sized to 60 ps of slew. Without that
+sizing, r20 read +8.69%.
+
+A spare flip-flop that an ECO uses is on no scan chain, so its logic drops out of the scan
+coverage unless the ECO adds it to a chain in metal (see Spare cells). The project has no
+fault simulation that measures this.
+
+The timing views leave out the clock uncertainty, the output derates, the crossings and
+shift mode. Timing views against flat timing says how a chip must treat each of them.
+
+Shift-mode power was not measured, and the block was built and checked in orientation N
+only.
+
+The DRC deck of the sign-off command runs on a sample of 96 of the die's 480 windows in each
+run. In DRC and LVS the SRAMs are black boxes, taken as their LEF pins.
