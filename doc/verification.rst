@@ -228,3 +228,102 @@ named endpoint under extraction beside the same path under the global-route esti
 by stage, with each net's length by layer in the global and the detailed route. It reads the
 extraction of the last ``rc-check`` on the same database. The delay of a stage includes the
 wire delay from the net before it, so a late wire shows on the stage after its net.
+
+Running the flow and the checks
+-------------------------------
+
+``make help`` lists every target by group. Every target writes into ``build/``, which may
+be a link to a scratch disk, and ``THREADS`` sets the threads of every tool (default 4).
+``make picture`` is the one target that writes into the repository. It needs a finished
+layout (``make final``) and overwrites the committed picture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make check-setup``
+     - reports each tool, NumPy or platform that is missing, and prints one line when all
+       are found
+   * - ``make ci``
+     - the test command that CI runs: sign-off's source checks, bench, coverage and mutants
+       (always 8 jobs), the merge latency check, the flow through detailed placement,
+       equivalence of the globally placed netlist, the early sign-off checks, the floorplan
+       check and the spare-cell check on the placed block, the 44 mutants of revision 2's
+       logic (``revision2-mutants``), and the entry clock gates' check and its mutants
+       (``gate-mutants``). Its last line gives the steps passed and failed. On a clean clone
+       of 7cc38e9 with an empty HOME, alone on the machine, it ended "9 passed, 0 failed"
+       after 51 minutes.
+   * - ``make bench``, ``make bench-sim``
+     - every bench run, in Verilator and in the four-state simulator (about a minute to
+       build the Verilator bench, then a few seconds)
+   * - ``make check-gates``, ``make gate-mutants``
+     - every bench run with each entry clock gate compared, cycle by cycle, with its
+       specification, then the mutants of the enables, each of which must be caught
+   * - ``make synth``, ``make place``, ``make route``, ``make final``
+     - synthesis, floorplan and placement, routing, the finished block (``make final``
+       after ``make ci`` takes about 4 minutes)
+   * - ``make views``
+     - the hand-off views in ``build/views`` (GDS, LEF, Liberty and SPEF for SS, TT and FF,
+       routed netlist, SDC for each mode)
+   * - ``make power-run``, ``make power-table``, ``make load-rates``
+     - sign-off's power check alone into ``build/signoff/power``, its figures by share, cell
+       class, unit and register group (``POWER_RUNS=NAME=RUN=NETLIST ...`` sets several
+       layouts side by side), and the load rate of each register group in the workload's
+       full-load window, from a trace of the RTL
+   * - ``make rc-check RC_DATABASE=build/layout/final.odb``
+     - the layer RC table against extraction on a routed layout. After it, ``make rc-trace
+       RC_DATABASE=... RC_TRACE_ENDPOINTS="tri_data[153]"`` sets a path under extraction
+       beside the same path under the estimate, stage by stage.
+   * - ``make check-floorplan-final``
+     - the floorplan and scan targets, chain ends included, on ``build/layout/final.def``
+       (``check-floorplan`` checks the placed block, in ``make ci``)
+   * - ``make check-spares``
+     - the spare-cell groups of ``build/layout/final.def`` against the flow's settings, then
+       two faulty copies that must fail (``check-spares-placed`` does the same on the placed
+       block, in ``make ci``)
+   * - ``make check-abstract``
+     - the timing views against flat timing of the ports at SS and FF. In ``make signoff``
+       it also compares the LEF with release 1.3's (``scripts/abstract/release-1.3.lef``)
+       pin by pin, and requires a copy with one pin moved to fail.
+   * - ``make report-paths``
+     - after a sign-off run, the worst paths of each mode at SS and FF and the worst
+       register-to-register paths of ``clk_core``
+   * - ``make signoff THREADS=8``
+     - first deletes the kit, synthesis, layout, views, checks and RC results in
+       ``build/``, then builds the block to GDS and views, and runs the whole sign-off and
+       every project check on the same layout. ``SIGNOFF_ARGS=--record`` writes the run's
+       figures into ``runs/signoff.csv``.
+   * - ``make picture``
+     - a picture of ``build/layout/final.def`` into ``doc/images/layout.png``
+
+Some lines in the output of ``make ci`` are expected: SIGNOFF PARTIAL (only some checks
+run), ``lock`` not applicable in a clone without the locked limits beside it, ``added
+stages: BENCH FAIL`` (the merge latency check's copy that must fail), the mutants' verdict
+lines ``caught by ...: BENCH FAIL`` or ``GATE FAIL`` (each mutant must fail), and the
+router's warnings about the kit's SRAM-flavour cells, which the flow does not use, and
+about grid vias at the ends of the rows (excerpts in ``tools/logs``).
+
+``make -n`` is not a dry run for ``signoff``, ``ci``, ``checks`` and
+``check-merge-latency``, because their recipes call make again, so make runs them.
+
+``make signoff`` of release 1.4 ends with ``signoff: 0 of 8 steps failed``, that of release
+1.3 (at its commit) with ``signoff: 0 of 9 steps failed``, and that of release 1.2 with
+``signoff: 0 of 8 steps failed``. That of release 1.1 ends with ``signoff: 1 of 7 steps
+failed``, the layer RC arrivals of ``rc-check``.
+
+The release run is ``signoff run signoff/blm.toml --release`` with an ``--out`` folder of its
+own, on the build of the signed-off run and from a commit that carries that run's figures in
+``runs/signoff.csv``. Run r23 was made that way on r22's build, from 6059179.
+
+To rebuild an earlier release, clone the repository, check out the release's commit, point
+``build`` at an empty folder and run ``make signoff THREADS=8``. At release 1.3's commit
+(1b9209e) that target rebuilds 1.2, applies the metal-only change and signs off 1.3, and
+``make signoff-1.2`` signs off release 1.2 itself. The main line no longer carries that
+stage. At eight threads the flow repeats exactly, so the figures equal the release's own,
+and the ``record`` check of the sign-off command compares them with that commit's
+``runs/signoff.csv`` within 2%. Run r10 rebuilt 1.0 that way, and r14 repeated r12's layout.
+
+The recorded runs used ``THREADS=8``. A trial of release 1.0 at ``THREADS=4`` gave the same
+stage figures as r08. Release 1.2's flow at ``THREADS=4`` (trial t11, from r16's netlist)
+gave a finished DEF byte for byte equal to r16's. Release 1.1 was not tried at four threads.
