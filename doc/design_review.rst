@@ -299,7 +299,7 @@ The last column says what the covering test or run has shown: bench results on t
        ``make signoff`` deleting earlier build stages, or of ``make -n`` running the
        targets that call make again.
      - low
-     - README, Use, says each of these.
+     - The Verification chapter, Running the flow and the checks, says each of these.
      - new-user trial of the README
      - passes
    * - D6
