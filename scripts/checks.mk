@@ -149,7 +149,7 @@ check-spares-placed: $(BUILD)/layout/place_detailed.odb
 PATHS_RUN ?= $(BUILD)/signoff/blm
 PATHS_BUILD := $(CHECKS_BUILD)/paths
 
-.PHONY: report-paths
+.PHONY: report-paths path-classes
 
 report-paths:
 	@test -f $(PATHS_RUN)/report.json -a -d $(PATHS_RUN)/parasitics || { echo "report-paths: no sign-off run in $(PATHS_RUN)"; exit 1; }
@@ -165,3 +165,19 @@ report-paths:
 	    || { echo "report-paths: no register-to-register path in $(PATHS_BUILD)/$$corner.log"; exit 1; }; \
 	done
 	@cat $(PATHS_BUILD)/paths.txt
+
+# worst slack and failing endpoints by path class on a stage's database (place, or a later
+# stage on its global routes), for setup and hold at SS and FF
+CLASS_STAGE ?= place
+CLASS_DATABASE ?= $(BUILD)/layout/$(if $(filter place,$(CLASS_STAGE)),place_detailed,route_global).odb
+CLASS_SLACK_PS ?= 150
+
+path-classes:
+	@test -f $(CLASS_DATABASE) || { echo "path-classes: no $(CLASS_DATABASE)"; exit 1; }
+	@mkdir -p $(PATHS_BUILD)
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_DATABASE=$(abspath $(CLASS_DATABASE)) CLASS_SLACK_PS=$(CLASS_SLACK_PS) \
+	  CLASS_REPORT=$(abspath $(PATHS_BUILD))/classes_$(CLASS_STAGE).tsv KIT_TCL=$(abspath $(CHECK_KIT))/kit.tcl \
+	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(PATHS_BUILD)/classes_$(CLASS_STAGE).log \
+	  scripts/paths/path_classes.tcl > /dev/null 2>&1 \
+	  || { echo "path-classes: the session failed, see $(PATHS_BUILD)/classes_$(CLASS_STAGE).log"; exit 1; }
+	@cat $(PATHS_BUILD)/classes_$(CLASS_STAGE).tsv
