@@ -2,7 +2,6 @@
 
 export FLOW_HOOKS ?= $(abspath tools/hooks)
 export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
-export SHIFT_SDC_FILE ?= $(abspath constraints/blm_shift.sdc)
 VIEWS := $(BUILD)/views
 STAGE_SETTINGS := flow/margins.tcl $(FLOW_HOOKS)/stages.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 

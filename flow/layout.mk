@@ -10,6 +10,7 @@ export KIT_TCL ?= $(abspath $(BUILD)/kit/kit.tcl)
 NETLIST_FILE ?= $(BUILD)/synth/blm.v
 export NETLIST := $(abspath $(NETLIST_FILE))
 export SDC_FILE := $(abspath $(SDC_FILE))
+export SHIFT_SDC_FILE ?= $(abspath constraints/blm_shift.sdc)
 export PLACE_SITE ?= asap7sc7p5t
 export MAKE_TRACKS ?= $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export PLATFORM_SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
@@ -59,7 +60,7 @@ $(LAYOUT)/place_global.odb: $(LAYOUT)/floorplan.odb $(PLACE_SCRIPTS) $(SDC_FILE)
 	  echo "place_global: constraints that match nothing"; rm -f $@; exit 1; fi
 
 $(LAYOUT)/place_detailed.odb: $(LAYOUT)/place_global.odb flow/place_detailed.tcl flow/margins.tcl flow/check_layout.tcl \
-  flow/check_grid.tcl flow/report.tcl flow/spares.tcl flow/spares.py flow/config.mk
+  flow/check_grid.tcl flow/report.tcl flow/spares.tcl flow/spares.py flow/config.mk $(SDC_FILE) $(SHIFT_SDC_FILE)
 	$(LAYOUT_TOOL) -log $(LAYOUT)/place_detailed.log flow/place_detailed.tcl
 
 $(LAYOUT)/place_detailed.png: $(LAYOUT)/place_detailed.odb flow/image.tcl
