@@ -30,6 +30,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */
 
 source /opt/signoff/sdc.tcl
 
+# no chain joins the two clocks, every scan flop takes its scan input while the chains shift, and
+# test_mode bypasses the synchronizers, which no chain holds; a path between the clocks therefore
+# ends on a data input whose value this mode never uses, and its hold buffers would only slow the
+# functional paths that share that input (the configuration copy, run r24)
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
 # every port, 30% of the shift period
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
