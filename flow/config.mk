@@ -58,6 +58,10 @@ export CTS_BUF_LIST ?= BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF ?= BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE ?= 60
 export CTS_APPLY_NDR ?= half
+# mean insertion delay at the registers that the integration notes publish, which the routed
+# block's root buffer is trimmed toward
+export CLOCK_MEAN_SS_PS = 285.1
+export CLOCK_MEAN_FF_PS = 175.9
 
 # scan
 export SCAN_CHAINS = 32

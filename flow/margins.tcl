@@ -108,6 +108,11 @@ proc register_clock_pins { clock } {
   return $pins
 }
 
+proc mean_insertion { clock corner } {
+  set arrivals [lmap pin [register_clock_pins $clock] { clock_arrival $pin $corner }]
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
 proc report_register_clocks { } {
   foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set pins [register_clock_pins $clock]
