@@ -166,10 +166,10 @@ report-paths:
 	done
 	@cat $(PATHS_BUILD)/paths.txt
 
-# worst slack and failing endpoints by path class on a stage's database (place, or a later
-# stage on its global routes), for setup and hold at SS and FF
+# worst slack and failing endpoints by path class on a stage's database (place, final with its
+# extracted parasitics, or another stage on its global routes), for setup and hold at SS and FF
 CLASS_STAGE ?= place
-CLASS_DATABASE ?= $(BUILD)/layout/$(if $(filter place,$(CLASS_STAGE)),place_detailed,route_global).odb
+CLASS_DATABASE ?= $(BUILD)/layout/$(if $(filter place,$(CLASS_STAGE)),place_detailed,$(if $(filter final,$(CLASS_STAGE)),final,route_global)).odb
 CLASS_SLACK_PS ?= 150
 
 path-classes:

@@ -1,6 +1,6 @@
 # worst slack and failing endpoints of each path class, setup and hold at SS and FF, on a
-# stage's database: placed blocks on estimated wires with ideal clocks, later stages on their
-# global routes with the tree propagated
+# stage's database: placed blocks on estimated wires with ideal clocks, finished blocks on their
+# extracted parasitics, other stages on their global routes with the tree propagated
 source $::env(KIT_TCL)
 set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/margins.tcl
@@ -20,6 +20,9 @@ set_wire_rc -clock -layer M5
 set stage $::env(CLASS_STAGE)
 if { $stage == "place" } {
   estimate_parasitics -placement
+} elseif { $stage == "final" } {
+  read_spef [file rootname $::env(CLASS_DATABASE)].spef
+  set ::clock_tree_built 1
 } else {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
