@@ -17,6 +17,18 @@ CHECK_PACKAGE ?= rtl/blm_pkg.sv
 CHECK_BENCH ?= tb/blm_tb.sv
 CHECKS_BUILD := $(BUILD)/checks
 
+# speed grade: checks that depend on the period take it from the grade's design file
+GRADE ?= 1000
+GRADE_DESIGN_1000 := designs/blm_1000.json
+GRADE_DESIGN_850 := design.json
+GRADE_CONFIG_1000 := signoff/blm_1000.toml
+GRADE_CONFIG_850 := signoff/blm.toml
+DESIGN_FILE ?= $(GRADE_DESIGN_$(GRADE))
+GRADE_CONFIG ?= $(GRADE_CONFIG_$(GRADE))
+ifeq ($(DESIGN_FILE),)
+$(error GRADE is 1000 or 850, not $(GRADE))
+endif
+
 # the simulator runs on one thread and builds on THREADS
 
 # cell models for gate-level simulation
@@ -50,13 +62,15 @@ check-vt:
 check-hold-area:
 	python3 scripts/check_hold_area.py $(CHECK_DATABASE) --kit $(CHECK_KIT)
 
+IDLE_BUILD ?= $(CHECKS_BUILD)/idle_power/$(basename $(notdir $(DESIGN_FILE)))
+
 check-idle-power: $(CELL_MODELS)
 	python3 scripts/idle_power/check_idle_power.py --netlist $(CHECK_NETLIST) --database $(CHECK_DATABASE) \
-	  --spef "$(CHECK_SPEF)" --sdc $(CHECK_SDC) --kit-tcl $(CHECK_KIT)/kit.tcl \
+	  --spef "$(CHECK_SPEF)" --sdc $(CHECK_SDC) --design-file $(DESIGN_FILE) --kit-tcl $(CHECK_KIT)/kit.tcl \
 	  --sources $(CHECK_PACKAGE) $(CELL_MODELS) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) \
 	  --wrapper scripts/idle_power/power_tb.sv --power-tcl scripts/idle_power/power.tcl \
 	  --simulator "$(SIM_RUN) $(SIM_OPTIONS)" --traced-simulator "$(SIM_RUN) $(SIM_OPTIONS) $(SIM_TWO_STATE)" \
-	  --threads $(THREADS) --build $(CHECKS_BUILD)/idle_power
+	  --threads $(THREADS) --build $(IDLE_BUILD)
 
 # merge latency: the stream buffers and the merge tree in Verilator, one entry at a time
 MERGE_BUILD := $(CHECKS_BUILD)/merge_latency

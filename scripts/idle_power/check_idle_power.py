@@ -14,10 +14,15 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
+from core_period import PeriodError, check_period, core_period_ns  # noqa: E402
+
 LIMIT = 0.15
 WINDOWS = ("idle", "load")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 LEAST_ANNOTATED = 0.99
+SIMULATED = r"^FIGURE core_period_ns ([0-9.]+)$"
+TIMED = r"^CLOCK clk_core period_ps ([0-9.]+)$"
 
 
 class CheckError(Exception):
@@ -40,11 +45,17 @@ def run(command, log, timeout, environment=None):
     return text
 
 
-def core_period_ns(sdc):
-    match = re.search(r"create_clock\s+-name\s+clk_core\s+-period\s+([0-9.]+)", pathlib.Path(sdc).read_text())
-    if not match:
-        raise CheckError(f"{sdc}: no clk_core period")
-    return float(match[1]) / 1000.0
+def used_period(text, run, pattern, scale, design_ns):
+    """The clk_core period that a run reports, in ns; it must be the design file's."""
+    periods = re.findall(pattern, text, re.M)
+    if len(periods) != 1:
+        raise CheckError(f"the {run} run printed {len(periods)} clock periods, one expected")
+    period = float(periods[0]) * scale
+    print(f"  clk_core period in the {run} run: {period:.4f} ns")
+    message = check_period(f"the {run} run", period, design_ns)
+    if message:
+        raise CheckError(message)
+    return period
 
 
 def read_power(text, window):
@@ -71,6 +82,7 @@ def main():
     parser.add_argument("--database", required=True, help="DEF (or netlist) to take power on")
     parser.add_argument("--spef", default="", help="parasitics; without them they are estimated from placement")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--design-file", required=True, help="design file of the speed grade judged")
     parser.add_argument("--kit-tcl", required=True)
     parser.add_argument("--sources", nargs="+", required=True, help="package, cell and macro models, testbench")
     parser.add_argument("--wrapper", required=True)
@@ -86,12 +98,13 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
 
     try:
-        inputs = [options.netlist, options.database, options.sdc, options.kit_tcl, options.wrapper,
-                  options.power_tcl, *options.sources] + ([options.spef] if options.spef else [])
+        inputs = [options.netlist, options.database, options.sdc, options.design_file, options.kit_tcl,
+                  options.wrapper, options.power_tcl, *options.sources] + ([options.spef] if options.spef else [])
         for path in inputs:
             if not pathlib.Path(path).is_file():
                 raise CheckError(f"missing {path}")
-        period = core_period_ns(options.sdc)
+        period = core_period_ns(options.design_file)
+        print(f"clk_core period: {period:g} ns, from {options.design_file}")
         files = build / "files.f"
         files.write_text("\n".join([*options.sources, options.netlist, options.wrapper]) + "\n")
         common = ["-f", str(files), "--top", "power_tb", "--timescale", "1ns/1ps", "+test=workload",
@@ -102,6 +115,7 @@ def main():
         lines = [line for line in text.splitlines() if not line.startswith("- ")]
         if not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in text:
             raise CheckError(f"the workload run does not pass on {options.netlist}, see {build / 'workload.log'}")
+        used_period(text, "workload", SIMULATED, 1.0, period)
         figures = dict(re.findall(r"^FIGURE (\w+) ([0-9.]+)$", text, re.M))
         window = {}
         for name in WINDOWS:
@@ -125,14 +139,17 @@ def main():
                 raise CheckError(f"the {name} run wrote no activity, see {build / (name + '.log')}")
             if "BENCH FAIL" in text:
                 raise CheckError(f"the testbench failed in the {name} run, see {build / (name + '.log')}")
+            used_period(text, name, SIMULATED, 1.0, period)
 
         # power at the typical corner
         environment = dict(os.environ, KIT_TCL=options.kit_tcl, THREADS=options.threads,
+                           CORE_PERIOD_PS=str(round(1000 * period)),
                            DESIGN=options.database, SDC_FILE=options.sdc, SPEF=options.spef,
                            VCD_SCOPE="power_tb/bench/dut", VCD_IDLE=str(build / "idle.vcd"),
                            VCD_LOAD=str(build / "load.vcd"))
         text = run([options.openroad, "-exit", "-no_splash", "-threads", options.threads, options.power_tcl],
                    build / "power.log", options.timeout, environment)
+        used_period(text, "power", TIMED, 0.001, period)
         annotations = re.findall(r"^Annotated (\d+) pin activities", text, re.M)
         if len(annotations) != 2 or annotations[0] != annotations[1]:
             raise CheckError(f"the two windows annotate different pins ({annotations}), see {build / 'power.log'}")
@@ -145,7 +162,7 @@ def main():
             power[name] = groups
         if power["load"]["Macro"] <= 0:
             raise CheckError("no power is reported for the macros, so they cannot be told apart")
-    except (CheckError, OSError) as error:
+    except (CheckError, PeriodError, OSError) as error:
         print("FIGURE idle_power_percent unknown")
         print(f"FAIL idle_power: {error}")
         sys.exit(1)
@@ -165,11 +182,14 @@ def main():
         sys.exit(1)
 
     share = standard["idle"] / standard["load"]
+    grade = f"clk_core at {period:g} ns"
     print(f"FIGURE idle_power_percent {100 * share:.2f}")
     if share > LIMIT:
-        print(f"FAIL idle_power: idle standard-cell power is {100 * share:.2f}% of full load, over {100 * LIMIT:.0f}%")
+        print(f"FAIL idle_power: idle standard-cell power is {100 * share:.2f}% of full load, over "
+              f"{100 * LIMIT:.0f}%, {grade}")
         sys.exit(1)
-    print(f"PASS idle_power: idle standard-cell power is {100 * share:.2f}% of full load, at most {100 * LIMIT:.0f}%")
+    print(f"PASS idle_power: idle standard-cell power is {100 * share:.2f}% of full load, at most "
+          f"{100 * LIMIT:.0f}%, {grade}")
 
 
 if __name__ == "__main__":

@@ -16,6 +16,8 @@ if {[string match *.def $::env(DESIGN)]} {
   link_design blm
 }
 read_sdc $::env(SDC_FILE)
+puts [format "CLOCK clk_core period_ps %.3f" \
+  [expr { [get_property [get_clocks clk_core] period] * [sta::unit_scale time] * 1e12 }]]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {

@@ -8,6 +8,7 @@ module power_tb;
   string file;
   real from_ns;
   real to_ns;
+  real first_edge;
 
   initial begin
     if ($value$plusargs("dump_file=%s", file) && $value$plusargs("dump_from_ns=%f", from_ns)
@@ -20,6 +21,14 @@ module power_tb;
       $display("DUMP %s from %0.3f ns to %0.3f ns", file, from_ns, to_ns);
       $finish;
     end
+  end
+
+  // clock period as the block sees it
+  initial begin
+    @(posedge bench.dut.clk_core);
+    first_edge = $realtime;
+    repeat (100) @(posedge bench.dut.clk_core);
+    $display("FIGURE core_period_ns %0.4f", ($realtime - first_edge) / 100.0);
   end
 
 endmodule
