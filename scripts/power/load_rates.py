@@ -13,6 +13,9 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
+from core_period import PeriodError, check_period, core_period_ns  # noqa: E402
+
 
 class CheckError(Exception):
     pass
@@ -95,16 +98,20 @@ def read_trace(path, top, clock, start, end, entries):
         changed = collections.Counter()
         time = 0.0
         edges = 0
+        first_edge = last_edge = 0.0
         clock_value = "x"
         rose = False
         block = []
 
         # a time step's changes are judged at its end, since the clock may be listed after them
         def judge():
-            nonlocal edges
+            nonlocal edges, first_edge, last_edge
             if not rose or not start < time <= end:
                 return
+            if edges == 0:
+                first_edge = time
             edges += 1
+            last_edge = time
             marked = set()
             for code, old, value in block:
                 if code in split:
@@ -145,7 +152,8 @@ def read_trace(path, top, clock, start, end, entries):
                 values[code] = value
                 block.append((code, old, value))
         judge()
-    return names, widths, split, changed, edges
+    period = (last_edge - first_edge) / (edges - 1) if edges > 1 else 0.0
+    return names, widths, split, changed, edges, period
 
 
 def pad(value, width):
@@ -174,17 +182,22 @@ def main():
     parser.add_argument("--log", required=True, help="the run's log, with its FIGURE lines")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--entries", required=True)
+    parser.add_argument("--design-file", required=True, help="design file of the speed grade, for the clock period")
     parser.add_argument("--top", default="load_trace.bench.dut")
     parser.add_argument("--clock", default="load_trace.bench.dut.clk_core")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    design_period = core_period_ns(args.design_file)
     start, end = figures(args.log)
     entries = entry_table(args.entries)
     flops = netlist_flops(args.netlist)
-    names, widths, split, changed, edges = read_trace(args.trace, args.top, args.clock, start, end, entries)
+    names, widths, split, changed, edges, period = read_trace(args.trace, args.top, args.clock, start, end, entries)
     if edges < 100:
         raise CheckError(f"{args.trace}: {edges} clock edges in the window {start} to {end} ns")
+    message = check_period(f"the trace {args.trace}", period, design_period)
+    if message:
+        raise CheckError(message)
 
     by_name = collections.defaultdict(int)
     by_bit = {}
@@ -207,7 +220,7 @@ def main():
                 rows.append((f"{name}[entry {entry}]", count, changed[(code, entry)] / edges))
     missing = sorted(set(by_name) - seen)
     with open(args.out, "w") as out:
-        out.write(f"# window {start:.1f} to {end:.1f} ns, {edges} rising edges of clk_core\n")
+        out.write(f"# window {start:.1f} to {end:.1f} ns, {edges} rising edges of clk_core at {period:.4f} ns\n")
         out.write("group\tflops\tload_rate\n")
         for name, count, rate in sorted(rows, key=lambda row: (-row[1] * row[2], row[0])):
             out.write(f"{name}\t{count}\t{rate:.4f}\n")
@@ -221,18 +234,18 @@ def main():
         folded[key][1] += count * rate
         folded[key][2] = max(folded[key][2], rate)
     with open(args.out.replace(".tsv", "") + "_folded.tsv", "w") as out:
-        out.write(f"# window {start:.1f} to {end:.1f} ns, {edges} rising edges of clk_core\n")
+        out.write(f"# window {start:.1f} to {end:.1f} ns, {edges} rising edges of clk_core at {period:.4f} ns\n")
         out.write("group\tflops\tmean_load_rate\tlargest_load_rate\n")
         for key, (count, weighted, largest) in sorted(folded.items(), key=lambda item: -item[1][0]):
             if count:
                 out.write(f"{key}\t{count}\t{weighted / count:.4f}\t{largest:.4f}\n")
     print(f"load_rates: {len(rows)} groups, {sum(row[1] for row in rows)} flops, {len(missing)} not traced, "
-          f"{edges} edges; {args.out}")
+          f"{edges} edges at {period:.4f} ns; {args.out}")
 
 
 if __name__ == "__main__":
     try:
         main()
-    except CheckError as error:
+    except (CheckError, PeriodError) as error:
         print(f"load_rates: {error}", file=sys.stderr)
         sys.exit(1)

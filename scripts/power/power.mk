@@ -1,19 +1,21 @@
 # sign-off's power at full load by share, cell class, unit and register group, and the load
-# rate of each register group in the workload's full-load window
+# rate of each register group in the workload's full-load window, at the speed grade's period
+# (GRADE and DESIGN_FILE, from scripts/checks.mk)
 .PHONY: power-run power-table load-rates
 
 POWER_BUILD := $(BUILD)/power
-POWER_RUN ?= $(BUILD)/signoff/power
+POWER_RUN ?= $(BUILD)/signoff/power_$(GRADE)
 # NAME=RUN=NETLIST for each layout in the table; the last is broken down by unit and class
 POWER_RUNS ?= this=$(POWER_RUN)=$(LAYOUT)/final.v
 
 # the power check alone, in a folder of its own
 power-run:
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only power -j $(THREADS) --out $(POWER_RUN)
+	signoff run $(GRADE_CONFIG) -D build=$(BUILD) --only power -j $(THREADS) --out $(POWER_RUN)
 
+# every run in the table must have judged the design file's period
 power-table:
 	@mkdir -p $(POWER_BUILD)
-	python3 scripts/power/power_table.py $(POWER_RUNS) --out $(POWER_BUILD)/table.tsv
+	python3 scripts/power/power_table.py $(POWER_RUNS) --design-file $(DESIGN_FILE) --out $(POWER_BUILD)/table.tsv
 
 # the RTL's workload run with a trace of the design, against the flops of the finished netlist
 LOAD_BIN := $(POWER_BUILD)/trace/Vload_trace
@@ -27,7 +29,9 @@ $(LOAD_BIN): $(SIM_FILES) $(BENCH_FILES) scripts/power/load_trace.sv
 
 load-rates: $(LOAD_BIN)
 	@test -f $(LAYOUT)/final.v || { echo "load-rates: no $(LAYOUT)/final.v"; exit 1; }
-	cd $(POWER_BUILD) && $(abspath $(LOAD_BIN)) +test=workload $(PERIOD_ARG) > workload.log 2>&1
+	period=$$(python3 scripts/core_period.py $(DESIGN_FILE)) || exit 1; \
+	cd $(POWER_BUILD) && $(abspath $(LOAD_BIN)) +test=workload +period_ns=$$period > workload.log 2>&1
 	python3 scripts/power/load_rates.py --trace $(POWER_BUILD)/load.vcd --log $(POWER_BUILD)/workload.log \
-	  --netlist $(LAYOUT)/final.v --entries scripts/power/entries.tsv --out $(POWER_BUILD)/load_rates.tsv
+	  --netlist $(LAYOUT)/final.v --entries scripts/power/entries.tsv --design-file $(DESIGN_FILE) \
+	  --out $(POWER_BUILD)/load_rates.tsv
 	@rm -f $(POWER_BUILD)/load.vcd

@@ -12,6 +12,9 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
+from core_period import PeriodError, check_period, core_period_ns  # noqa: E402
+
 SHARES = ("clock", "sequential", "combinational", "internal", "switching", "leakage", "macro")
 MACROS = ("fakeram", "fakeregfile")
 CLASSES = ("tree buffers", "clock gates", "registers, internal", "registers, switching",
@@ -89,9 +92,14 @@ def clock_units(netlist):
     return units
 
 
-def read(run, netlist):
+def read(run, netlist, design_period):
     report = json.loads((run / "report.json").read_text())
     figures = report.get("figures", {})
+    if "period_clk_core_ns" not in figures:
+        raise CheckError(f"{run}/report.json: no figure period_clk_core_ns")
+    message = check_period(f"sign-off run {run}", float(figures["period_clk_core_ns"]), design_period)
+    if message:
+        raise CheckError(message)
     for share in ("power",) + SHARES:
         if f"{share}_power_mw" not in figures and share != "power":
             raise CheckError(f"{run}/report.json: no figure {share}_power_mw")
@@ -133,16 +141,18 @@ def read(run, netlist):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="NAME=RUN=NETLIST: a sign-off run with the power check, and its netlist")
+    parser.add_argument("--design-file", required=True, help="design file of the speed grade that every run judged")
     parser.add_argument("--out", required=True)
     parser.add_argument("--groups", type=int, default=20, help="register groups listed")
     args = parser.parse_args()
 
+    design_period = core_period_ns(args.design_file)
     runs = []
     for item in args.runs:
         parts = item.split("=")
         if len(parts) != 3:
             raise CheckError(f"{item}: give NAME=RUN=NETLIST")
-        runs.append((parts[0], read(pathlib.Path(parts[1]), parts[2])))
+        runs.append((parts[0], read(pathlib.Path(parts[1]), parts[2], design_period)))
 
     lines = []
     names = [name for name, _ in runs]
@@ -182,6 +192,6 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except (CheckError, OSError, ValueError, KeyError) as error:
+    except (CheckError, PeriodError, OSError, ValueError, KeyError) as error:
         print(f"power_table: {error}", file=sys.stderr)
         sys.exit(1)
