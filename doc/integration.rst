@@ -91,10 +91,23 @@ The chip's tree must balance its own registers against the block's insertion del
 
 The register figures are the flow's own report of the finished block (message FLW-0961), and
 the ``clk_core`` count includes the 192 spare flip-flops. The sign-off command's mean clock
-arrival at the registers of ``clk_core`` is 286.8 ps at SS and 177.9 ps at FF. Releases 1.1
-to 1.3 published 285.1 ps at SS and 175.9 ps at FF from the same report (run r12); release
-1.4's means lie within 1.1 ps of those, inside the 5 ps that a chip balanced to the published
-figures allows. Sign-off's port skew is 35.3 ps, and its ``clocks`` check finds the
+arrival at the registers of ``clk_core`` is 286.8 ps at SS and 177.9 ps at FF.
+
+A chip balances its tree to the published mean insertion of ``clk_core`` below, which
+releases 1.1 to 1.3 took from the same report (run r12). The mean of a later release must
+stay within 5 ps of it at each corner. Release 1.4's means lie within 1.1 ps.
+
+.. list-table:: Published mean insertion delay at the registers
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - FF (ps)
+   * - ``clk_core``
+     - 285.1
+     - 175.9
+
+Sign-off's port skew is 35.3 ps, and its ``clocks`` check finds the
 registers on port paths inside its window around the mean. The spread of insertion at SS grew from 40 to 55 ps with the entry clock gates
 of release 1.4, and the clock-tree paths of the timing view widened with it.
 The timing view's clock-tree paths are given at its first input slew; their minimum
@@ -152,11 +165,11 @@ from the package to the bumps comes on top of it.
    * - Full load, workload run
      - 20.51
      - 57.0
-     - ``make check-idle-power``
+     - ``make check-idle-power GRADE=850``
    * - Idle, clocks running, no tile job
      - 2.13
      - 2.06
-     - ``make check-idle-power``
+     - ``make check-idle-power GRADE=850``
 
 The two full-load rows time the same window of the workload run; they differ in the SRAMs
 because the sign-off command and the project's check read the SRAM view's power

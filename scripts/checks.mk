@@ -39,12 +39,12 @@ CLOCK_GATE_MODEL := tb/cells/ICGx2_ASAP7_75t_L.sv
 MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeram_256x128.sv
 
 .PHONY: checks check-scan check-vt check-hold-area check-idle-power check-merge-latency \
-  check-merge-latency-negative check-spares check-spares-placed
+  check-merge-latency-negative check-spares check-spares-placed check-insertion
 
 # every check runs, and the target fails if any of them does
 checks:
 	@status=0; for check in check-scan check-vt check-hold-area check-idle-power \
-	    check-merge-latency check-spares; do \
+	    check-merge-latency check-spares check-insertion; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; exit $$status
 
@@ -71,6 +71,13 @@ check-idle-power: $(CELL_MODELS)
 	  --wrapper scripts/idle_power/power_tb.sv --power-tcl scripts/idle_power/power.tcl \
 	  --simulator "$(SIM_RUN) $(SIM_OPTIONS)" --traced-simulator "$(SIM_RUN) $(SIM_OPTIONS) $(SIM_TWO_STATE)" \
 	  --threads $(THREADS) --build $(IDLE_BUILD)
+
+# mean insertion delay of clk_core in a flow log against the integration notes
+INSERTION_LOG ?= $(BUILD)/layout/final.log
+INSERTION_NOTES ?= doc/integration.rst
+
+check-insertion:
+	python3 scripts/check_insertion.py $(INSERTION_LOG) --notes $(INSERTION_NOTES)
 
 # merge latency: the stream buffers and the merge tree in Verilator, one entry at a time
 MERGE_BUILD := $(CHECKS_BUILD)/merge_latency
