@@ -145,6 +145,54 @@ on a broken input. ``make signoff`` runs all of them on the layout that it build
 ``make check-abstract`` also compares the LEF with that of release 1.3 pin by pin, and
 requires a copy with one pin moved to fail.
 
+The idle power check and the power tables judge one speed grade at a time. ``GRADE=1000``
+(the default) selects ``designs/blm_1000.json``, ``GRADE=850`` selects ``design.json``, and
+``DESIGN_FILE=`` names any other design file. The period of the first clock in that file,
+``clk_core``, is used throughout: the simulator gets it as ``+period_ns`` and the power run
+as ``CORE_PERIOD_PS`` (in ps), which the functional constraints take. The idle check reads
+the period back from each of its three simulations, measured over 100 clock edges at the
+block's port, and from the power tool's ``clk_core`` after the constraints are read. It fails
+if any of them differs from the design file's by more than 1%, the bound of the sign-off
+command's power check. It was seen to fail at the 1,000 MHz grade with release 1.4's
+functional constraints in place of the current ones (``CHECK_SDC=``), whose literal period
+of 1,176 ps ignores ``CORE_PERIOD_PS``. The power run then timed ``clk_core`` at 1.176 ns,
+17.6% off. ``make power-table`` fails likewise on a sign-off run whose ``clk_core`` period
+differs from the design file's, and ``make load-rates`` on a trace whose clock does, which
+was seen with a 1.000 ns trace judged at 850 MHz and a sign-off run at 1.176 ns judged at
+1,000 MHz.
+
+On release 1.4's finished layout (run r22) the idle check passes at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core`` (ns)
+     - Idle (mW)
+     - Full load (mW)
+     - Idle share
+   * - 1,000 MHz
+     - 1.000
+     - 2.45
+     - 24.07
+     - 10.20%
+   * - 850 MHz
+     - 1.176
+     - 2.13
+     - 20.51
+     - 10.37%
+
+The figures are standard-cell power at TT on the extracted parasitics, and the limit is 15%.
+
+``make check-insertion`` holds the mean insertion delay of ``clk_core`` at SS and FF to the
+published figures (Integration notes, Clocks). It reads the flow's register report
+(FLW-0961) in ``build/layout/final.log``, or in the log that ``INSERTION_LOG`` names, such as
+the tree stage's ``cts.log``. It fails when either mean differs from the published one by
+more than 5 ps, when a corner's report is missing, cannot be parsed or appears more than once,
+and when the published table or one of its figures cannot be read. On run r22's final log it
+passes (284.0 ps at SS and 175.5 ps at FF, 1.1 and 0.4 ps under the published figures), and it
+failed on a copy of the notes with 295.1 ps at SS. It is one of ``make checks``.
+
 The merge latency is measured by ``make check-merge-latency``, a short Verilator testbench of
 the eight stream buffers and the merge tree. One entry is sent from each level in turn while
 every other level shows END, and the cycles from its stream-buffer read to the root's output
