@@ -92,12 +92,24 @@ def clock_units(netlist):
     return units
 
 
+def run_period(run, figures):
+    """The clk_core period of a sign-off run, in ns. A run of the power check alone reports no
+    period figure, so its constraints of the power mode are read instead."""
+    if "period_clk_core_ns" in figures:
+        return float(figures["period_clk_core_ns"])
+    sdc = run / "power" / "mode.sdc"
+    if not sdc.is_file():
+        raise CheckError(f"{run}: no figure period_clk_core_ns and no {sdc}")
+    periods = re.findall(r"^create_clock\s+-name\s+clk_core\s+-period\s+([0-9.]+)", sdc.read_text(), re.M)
+    if len(periods) != 1:
+        raise CheckError(f"{sdc}: {len(periods)} periods of clk_core, one expected")
+    return float(periods[0])
+
+
 def read(run, netlist, design_period):
     report = json.loads((run / "report.json").read_text())
     figures = report.get("figures", {})
-    if "period_clk_core_ns" not in figures:
-        raise CheckError(f"{run}/report.json: no figure period_clk_core_ns")
-    message = check_period(f"sign-off run {run}", float(figures["period_clk_core_ns"]), design_period)
+    message = check_period(f"sign-off run {run}", run_period(run, figures), design_period)
     if message:
         raise CheckError(message)
     for share in ("power",) + SHARES:
