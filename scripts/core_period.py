@@ -41,14 +41,13 @@ def check_period(name, used_ns, design_ns):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design_file")
-    parser.add_argument("--ps", action="store_true", help="print in ps, rounded, as CORE_PERIOD_PS takes it")
     args = parser.parse_args()
     try:
         period = core_period_ns(args.design_file)
     except PeriodError as error:
         print(f"core_period: {error}", file=sys.stderr)
         sys.exit(1)
-    print(round(period * 1000) if args.ps else f"{period:g}")
+    print(f"{period:g}")
 
 
 if __name__ == "__main__":
