@@ -65,29 +65,52 @@ $(VIEWS)/timing_views.sdc: $(SDC_FILE)
 $(VIEWS)/blm_%.lib $(VIEWS)/blm_%.spef: $(LAYOUT)/final.odb flow/views.tcl $(VIEWS)/timing_views.sdc
 	VIEW=$* VIEW_SDC=$(abspath $(VIEWS)/timing_views.sdc) $(VIEW_RUN) -log $(VIEWS)/$*.log flow/views.tcl
 
-# sign-off from a clean build folder: the flow, sign-off and the project's own checks on the same
-# layout; every step runs and is reported, and the target fails if any failed
-# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
-# The abstract must keep release 1.3's pins: check-abstract compares the LEF with 1.3's, pin by pin.
+# sign-off from a clean build folder: the layout is built once, at the 1,000 MHz grade, and
+# signed off at both grades; the 850 MHz grade's sign-off runs beside the project's checks, and
+# every step runs and is reported, and the target fails if any failed
+# SIGNOFF_ARGS=--record writes each grade's figures into runs/signoff.csv; the second run starts
+# once the first has ended, so they never write it together
+# The abstract must keep the pins of releases 1.3 and 1.4 (equal files): check-abstract compares
+# the LEF with them, pin by pin.
 SIGNOFF_ARGS ?=
 LEF_BASE := scripts/abstract/release-1.3.lef
-SIGNOFF_STEPS = "signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/blm" \
-  "$(MAKE) --no-print-directory report-paths" \
-  "$(MAKE) --no-print-directory checks" \
+grade_signoff = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1)
+SIGNOFF_FAST := $(call grade_signoff,blm_1000)
+SIGNOFF_SLOW := $(call grade_signoff,blm)
+SIGNOFF_SLOW_LOG := $(BUILD)/signoff/blm.log
+PROJECT_STEPS = "$(MAKE) --no-print-directory report-paths PATHS_RUN=$(BUILD)/signoff/blm_1000" \
+  "$(MAKE) --no-print-directory checks GRADE=1000" \
+  "$(MAKE) --no-print-directory check-idle-power GRADE=850" \
+  "$(MAKE) --no-print-directory revision2-mutants" \
+  "$(MAKE) --no-print-directory gate-mutants" \
   "$(MAKE) --no-print-directory check-floorplan" \
   "$(MAKE) --no-print-directory check-floorplan-final" \
   "$(MAKE) --no-print-directory check-abstract ABSTRACT_LEF_BASE=$(LEF_BASE)" \
   "$(MAKE) --no-print-directory rc-fit RC_DATABASE=$(LAYOUT)/final.odb" \
   "$(MAKE) --no-print-directory rc-check RC_DATABASE=$(LAYOUT)/final.odb"
+# the power tables read each grade's sign-off run
+POWER_STEPS = "$(MAKE) --no-print-directory power-table GRADE=1000 POWER_RUN=$(BUILD)/signoff/blm_1000" \
+  "$(MAKE) --no-print-directory power-table GRADE=850 POWER_RUN=$(BUILD)/signoff/blm"
 
 .PHONY: signoff
 
 signoff:
 	@test -n "$(BUILD)" || { echo "signoff: BUILD is empty"; exit 1; }
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT) $(VIEWS) $(CHECKS_BUILD) $(RC)
-	@failed=0; total=0; \
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT) $(VIEWS) $(CHECKS_BUILD) $(RC) $(BUILD)/signoff $(BUILD)/power
+	@failed=0; total=1; \
 	if $(MAKE) --no-print-directory floorplan && $(MAKE) --no-print-directory place cts route gds views; then \
-	  for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $(SIGNOFF_FAST)"; \
+	  $(SIGNOFF_FAST) || { failed=1; echo "signoff: failed: $(SIGNOFF_FAST)"; }; \
+	  echo "signoff: $(SIGNOFF_SLOW), beside the checks below (log $(SIGNOFF_SLOW_LOG))"; \
+	  $(SIGNOFF_SLOW) > $(SIGNOFF_SLOW_LOG) 2>&1 & slow=$$!; \
+	  for step in $(PROJECT_STEPS); do \
+	    total=$$((total + 1)); echo "signoff: $$step"; \
+	    if ! $$step; then failed=$$((failed + 1)); echo "signoff: failed: $$step"; fi; \
+	  done; \
+	  total=$$((total + 1)); wait $$slow; status=$$?; \
+	  echo "signoff: $(SIGNOFF_SLOW)"; cat $(SIGNOFF_SLOW_LOG); \
+	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); echo "signoff: failed: $(SIGNOFF_SLOW)"; fi; \
+	  for step in $(POWER_STEPS); do \
 	    total=$$((total + 1)); echo "signoff: $$step"; \
 	    if ! $$step; then failed=$$((failed + 1)); echo "signoff: failed: $$step"; fi; \
 	  done; \

@@ -3,7 +3,7 @@
 # (GRADE and DESIGN_FILE, from scripts/checks.mk)
 .PHONY: power-run power-table load-rates
 
-POWER_BUILD := $(BUILD)/power
+POWER_BUILD := $(BUILD)/power/$(GRADE)
 POWER_RUN ?= $(BUILD)/signoff/power_$(GRADE)
 # NAME=RUN=NETLIST for each layout in the table; the last is broken down by unit and class
 POWER_RUNS ?= this=$(POWER_RUN)=$(LAYOUT)/final.v
