@@ -23,7 +23,7 @@ Every input goes to a register, or through shallow logic to one.
    * - ``clk_core``
      - in
      - 1
-     - core clock, 850 MHz
+     - core clock, 1,000 MHz or 850 MHz (speed grade)
    * - ``clk_ring``
      - in
      - 1

@@ -5,8 +5,9 @@ The bin list merger (level ``blm``, top module ``blm``) reads the eight per-leve
 lists of one screen tile from the shader core's L2, merges them into one stream in ascending
 primitive sequence number, fetches the three vertex positions of each primitive through a
 vertex-block cache, and hands the assembled primitive to triangle setup. There is one
-instance in each of the twelve shader cores. The block is implemented flat on ASAP7 at
-850 MHz and closed at the SS corner (0.63 V, 100 C).
+instance in each of the twelve shader cores. The block is implemented flat on ASAP7 and
+closed at the SS corner (0.63 V, 100 C) at 1,000 MHz. The same layout is signed off at
+850 MHz as well, so a chip can run it at either speed grade.
 
 What is seen at the ports and registers, with every data format, is given in the Interface
 chapter, which is the reference for verification. This chapter gives the units, memories,
@@ -22,14 +23,21 @@ Clocks and domains
      - Period
      - Registers
    * - ``clk_core``
-     - 1.176 ns
+     - 1.000 ns (1,000 MHz grade), 1.176 ns (850 MHz grade)
      - every unit except the ring node
    * - ``clk_ring``
      - 10 ns, asynchronous
      - ring node, configuration staging and holding, ring copy of the status
 
+The constraints take the core period from ``CORE_PERIOD_PS`` (1000 by default, 1176 for the
+850 MHz grade). The reset and crossing bounds equal one core period, and the scan ports'
+delays are 30% of it. The port budgets keep their values in picoseconds at both grades,
+because they follow the distance to each neighbour.
+
 The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the 100 MHz shift
-clock, and ``scan_en`` and ``test_mode`` are 1. Uncertainty is 35 ps for setup and 8 ps for
+clock, and ``scan_en`` and ``test_mode`` are 1. No hold check applies between the two clocks
+in ``shift``: no chain holds flops of both, every scan flop takes its scan input, and
+``test_mode`` bypasses the synchronizers. Uncertainty is 35 ps for setup and 8 ps for
 hold in both modes.
 
 Each domain has a reset synchronizer, kept out of the scan chains, whose output drives a
