@@ -41,8 +41,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 set held [get_ports {clk_core clk_ring scan_en test_mode}]
-set ring_in [concat [get_ports -filter "direction == input" ring_*] [get_ports rst_ring_n]]
-set ring_out [get_ports -filter "direction == output" ring_*]
+# chains 30 and 31 hold the ring domain's flops, so their scan ports go with the ring clock
+set ring_in [concat [get_ports -filter "direction == input" ring_*] [get_ports {rst_ring_n scan_in[30] scan_in[31]}]]
+set ring_out [concat [get_ports -filter "direction == output" ring_*] [get_ports {scan_out[30] scan_out[31]}]]
 set core_in [delete_from_list [all_inputs] [concat $held $ring_in]]
 set core_out [delete_from_list [all_outputs] $ring_out]
 
