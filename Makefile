@@ -117,14 +117,16 @@ picture: flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(abspath doc/images/layout.png) \
 	  openroad -gui -exit -no_splash -no_settings -threads $(THREADS) -log $(BUILD)/layout/picture.log flow/picture.tcl
 
-# every CI step, counted; a step that fails does not stop the others
+# every CI step, counted and timed; a step that fails does not stop the others
 CI_STEPS := ci-signoff check-merge-latency flow-ci equiv-place early-ci check-floorplan check-spares-placed revision2-mutants gate-mutants
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; ci_start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  echo "ci: $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
+	  else failed=$$((failed + 1)); verdict=failed; fi; \
+	  echo "ci: $$step $$verdict in $$(($$(date +%s) - start)) s"; \
 	done; \
+	echo "ci: $$(($$(date +%s) - ci_start)) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
