@@ -15,7 +15,7 @@ SIM_TWO_STATE = --two-state=random:1 --two-state-module blm
 
 # equivalence
 EQUIV_TOOL := eqcheck
-EQUIV_PREPARE = python3 tools/eqcheck/prepare.py
+EQUIV_PREPARE = python3 tools/eqcheck/prepare.py --threads $(THREADS)
 EQUIV_RUN = $(EQUIV_TOOL) --config
 
 # every tool above must be on the path

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Lay out an eqcheck run of a gate netlist against the RTL.
 
-python3 tools/eqcheck/prepare.py OUT_DIR NETLIST STAGES_DIR KIT_MK RTL_FILES..
+python3 tools/eqcheck/prepare.py [--threads N] OUT_DIR NETLIST STAGES_DIR KIT_MK RTL_FILES..
 
 The job runs in the real path of OUT_DIR, with every input one folder below it (in/), since
 eqcheck refuses links and inputs in its working folder. The scan outputs are taken off both
@@ -38,6 +38,7 @@ def main():
     parser.add_argument("stages")
     parser.add_argument("kit")
     parser.add_argument("rtl", nargs="+")
+    parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
     with open(arguments.kit) as stream:
         kit = dict(line.rstrip("\n").split(" := ", 1) for line in stream if " := " in line)
@@ -60,7 +61,7 @@ def main():
         libs.append(os.path.relpath(target, out))
     findings = os.path.join(inputs, "findings.txt")
     command = ["gatesyn", "ref", "--top", TOP, "-o", os.path.join(inputs, "ref.v"), "--findings", findings,
-               "--remove-port", SCAN_OUT, "--threads", "4"]
+               "--remove-port", SCAN_OUT, "--threads", str(arguments.threads)]
     for lib in arguments.libs:
         command += ["--lib", lib]
     subprocess.run(command + arguments.rtl, check=True)
@@ -82,6 +83,7 @@ def main():
     with open(os.path.join(HERE, "job.yaml")) as stream:
         job = stream.read()
     job = job.replace("@LIBS@", "[" + ", ".join(f"'{lib}'" for lib in libs) + "]").replace("@GOLDEN_X@", golden_x)
+    job = job.replace("@THREADS@", str(arguments.threads))
     with open(os.path.join(out, "job.yaml"), "w") as stream:
         stream.write(job)
     print(f"prepare: {out}/job.yaml")
