@@ -77,7 +77,7 @@ revision 2 was made for release 1.3, the bench was seen to fail all twelve runs 
 1's RTL (``ID`` reads 0x424c4d01) and on revision 1's RTL with only ``BLOCK_ID`` raised
 (``first_of_tile`` 0 on the first transfer).
 
-``make revision2-mutants``, a step of ``make ci``, applies 44 hand-written mutants of this
+``make revision2-mutants``, a step of ``make signoff``, applies 44 hand-written mutants of this
 logic, one at a time, to copies of ``rtl/`` and runs the bench on each until a run fails or
 times out (120 s), with ``reset_core``, ``backpressure`` and ``errors`` first. Twelve
 mutants change the flag: the reset value and the lost reset, the flag loaded on
@@ -212,7 +212,7 @@ edit of one RTL file, applied to a copy of ``rtl/`` and built with the wrapper. 
 ``workload``, ``config`` and ``reset_core`` go first and the other nine follow. A mutant is
 caught by the first run that fails the bench or the gate check or exceeds 120 s. A mutant
 whose edit changes nothing or does not build counts as not caught, and the target fails
-unless all thirteen are caught. It is a step of ``make ci``.
+unless all thirteen are caught. It is a step of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
