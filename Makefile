@@ -5,6 +5,8 @@ SHELL := /bin/bash
 THREADS ?= 4
 BUILD := build
 SIGNOFF_CONFIG := signoff/blm.toml
+# the 1,000 MHz grade, which the flow closes at and whose period is the constraints' default
+SIGNOFF_CONFIG_1000 := signoff/blm_1000.toml
 
 include tools/tools.mk
 include tools/sim.mk
@@ -17,8 +19,9 @@ include scripts/abstract/abstract.mk
 include scripts/mutants/revision2.mk
 include scripts/gates/gates.mk
 include scripts/power/power.mk
+include scripts/ci/ci.mk
 
-.PHONY: help check-setup ci-signoff equiv-place early ci signoff picture
+.PHONY: help check-setup ci-signoff ci-signoff-850 equiv-place early early-ci signoff picture
 
 help:
 	@echo "set-up"
@@ -91,16 +94,20 @@ check-setup: check-tools
 	test -d $(FLOW_HOME)/platforms/asap7 || { echo "no ASAP7 platform in $(FLOW_HOME)/platforms"; status=1; }; \
 	if [ $$status -eq 0 ]; then echo "check-setup: every tool and the ASAP7 platform found"; fi; exit $$status
 
-# sign-off checks that need only the sources
+# sign-off checks that need only the sources: both grades' design and bench, and coverage and
+# mutants on the grade that the flow closes at
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG_1000) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+
+ci-signoff-850:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-850
 
 # constraints and taps on the placed block
 early: $(BUILD)/layout/place_detailed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
 early-ci: $(BUILD)/layout/place_global.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG_1000) --early $< -j $(THREADS) --out $(BUILD)/signoff/early-ci
 
 # equivalence of the last netlist of the CI flow (scan stitched, placed) with the RTL
 equiv-place: $(BUILD)/layout/place_global.odb
@@ -116,17 +123,3 @@ picture: flow/picture.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(abspath doc/images/layout.png) \
 	  openroad -gui -exit -no_splash -no_settings -threads $(THREADS) -log $(BUILD)/layout/picture.log flow/picture.tcl
-
-# every CI step, counted and timed; a step that fails does not stop the others
-CI_STEPS := ci-signoff check-merge-latency flow-ci equiv-place early-ci check-floorplan check-spares-placed revision2-mutants gate-mutants
-ci:
-	@passed=0; failed=0; ci_start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
-	  else failed=$$((failed + 1)); verdict=failed; fi; \
-	  echo "ci: $$step $$verdict in $$(($$(date +%s) - start)) s"; \
-	done; \
-	echo "ci: $$(($$(date +%s) - ci_start)) s in all"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
