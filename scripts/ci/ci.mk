@@ -4,8 +4,10 @@ CI_DIR := $(BUILD)/ci
 CI_STEP := bash scripts/ci/step.sh $(CI_DIR)
 CI_MAKE := $(MAKE) --no-print-directory
 
-# thread counts: half of THREADS for ci-signoff, the other half for the flow, then split between
-# early-ci and the chain beside it
+# thread counts: half of THREADS for ci-signoff, the other half for the flow, then early-ci, then
+# the steps after it in pairs
+# early-ci takes the whole half because below four jobs sign-off times its two SS audits one after
+# the other (335 s at -j 4, 593 s at -j 3 and 735 s at -j 2 on the placed block).
 CI_HALF := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
 CI_QUARTER := $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 4 : 1 )))
 
@@ -16,7 +18,7 @@ CI_DETAILED := $(CI_PLACED) -o $(LAYOUT)/place_detailed.odb
 
 CI_COMMAND_ci-signoff := ci-signoff THREADS=$(CI_HALF)
 CI_COMMAND_flow-ci := flow-ci THREADS=$(CI_HALF)
-CI_COMMAND_early-ci := early-ci $(CI_PLACED) THREADS=$(CI_QUARTER)
+CI_COMMAND_early-ci := early-ci $(CI_PLACED) THREADS=$(CI_HALF)
 CI_COMMAND_equiv-place := equiv-place $(CI_PLACED) THREADS=$(CI_QUARTER)
 CI_COMMAND_place_detailed := $(LAYOUT)/place_detailed.odb $(CI_PLACED) THREADS=$(CI_QUARTER)
 CI_COMMAND_check-floorplan := check-floorplan $(CI_DETAILED)
@@ -35,10 +37,10 @@ CI_STEPS := ci-signoff flow-ci early-ci equiv-place place_detailed check-floorpl
   check-spares-placed ci-signoff-850 check-merge-latency
 
 # order of the steps beside ci-signoff
-$(CI_DIR)/early-ci.verdict $(CI_DIR)/equiv-place.verdict: $(CI_DIR)/flow-ci.verdict
-$(CI_DIR)/place_detailed.verdict: $(CI_DIR)/equiv-place.verdict
+$(CI_DIR)/early-ci.verdict: $(CI_DIR)/flow-ci.verdict
+$(CI_DIR)/equiv-place.verdict $(CI_DIR)/place_detailed.verdict: $(CI_DIR)/early-ci.verdict
 $(CI_DIR)/check-floorplan.verdict $(CI_DIR)/check-spares-placed.verdict: $(CI_DIR)/place_detailed.verdict
-$(CI_DIR)/ci-signoff-850.verdict: $(CI_DIR)/check-floorplan.verdict $(CI_DIR)/check-spares-placed.verdict
+$(CI_DIR)/ci-signoff-850.verdict: $(CI_DIR)/equiv-place.verdict
 $(CI_DIR)/check-merge-latency.verdict: $(CI_DIR)/ci-signoff-850.verdict
 
 $(CI_DIR)/%.verdict:
