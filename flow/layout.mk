@@ -29,14 +29,14 @@ place: $(LAYOUT)/place_detailed.odb $(LAYOUT)/place_detailed.png
 flow-ci: $(LAYOUT)/place_global.odb
 check-floorplan: $(LAYOUT)/place_detailed.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/place_detailed.def --kit $(KIT_TCL) \
-	  --outline $(LAYOUT)/outline.json
+	  --outline $(LAYOUT)/outline.json --pending tb/pending
 
 # the same targets on the finished block, where repairs, hold buffers and the tree have been added
 FINAL_DEF ?= $(LAYOUT)/final.def
 check-floorplan-final:
 	@test -f $(FINAL_DEF) || { echo "check-floorplan-final: no $(FINAL_DEF)"; exit 1; }
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --kit $(KIT_TCL) \
-	  --outline $(LAYOUT)/outline.json
+	  --outline $(LAYOUT)/outline.json --pending tb/pending
 
 # the outline was fixed at RTL freeze (flow/outline.json); floorplan.py still derives one from
 # the netlist, for the record of the utilization that the frozen outline gives

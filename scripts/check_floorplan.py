@@ -30,16 +30,41 @@ PLACED_GROWTH = 0.10
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, pending):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = pending
+        self.seen = set()
 
+    # an item listed in the pending list as check-floorplan.ITEM is still run and printed, and
+    # its miss is open rather than failed; a listed item that passes fails, since its row must go
     def item(self, name, ok, detail):
-        print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
-        if ok:
-            self.passed += 1
-        else:
+        listed = name in self.pending
+        self.seen.add(name)
+        if ok and listed:
+            print("FAIL %s: %s; it passes, so its pending row must be removed" % (name, detail))
             self.failed += 1
+        elif ok:
+            print("PASS %s: %s" % (name, detail))
+            self.passed += 1
+        elif listed:
+            print("OPEN %s: %s (pending: %s)" % (name, detail, self.pending[name]))
+            self.open += 1
+        else:
+            print("FAIL %s: %s" % (name, detail))
+            self.failed += 1
+
+
+def read_pending(path):
+    pending = {}
+    if path:
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split(None, 1)
+                if fields and fields[0].startswith("check-floorplan."):
+                    pending[fields[0].split(".", 1)[1]] = fields[1].strip() if len(fields) > 1 else ""
+    return pending
 
 
 def read_settings(path):
@@ -568,6 +593,7 @@ def main():
     parser.add_argument("--kit", required=True, help="kit.tcl of the technology set-up")
     parser.add_argument("--outline", required=True, help="outline.json of flow/floorplan.py")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--pending", help="the project's list of open items")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -576,7 +602,7 @@ def main():
         outline = json.load(stream)
     layout = read_def(args.def_file)
 
-    checks = Checks()
+    checks = Checks(read_pending(args.pending))
     core = check_outline(checks, layout, outline, settings, masters)
     if core is None:
         checks.item("rows", False, "the DEF has no rows")
@@ -586,7 +612,10 @@ def main():
     check_scan(checks, layout, settings, masters)
     check_scan_ends(checks, layout, settings, masters)
     check_layers(checks, layout, settings, routing_layers)
-    print("%d passed, %d failed" % (checks.passed, checks.failed))
+    for name in sorted(set(checks.pending) - checks.seen):
+        print("FAIL %s: listed in the pending list, but no such item" % name)
+        checks.failed += 1
+    print("%d passed, %d open, %d failed" % (checks.passed, checks.open, checks.failed))
     return 1 if checks.failed else 0
 
 
