@@ -7,17 +7,39 @@ blm,bench_load_start_ns,2454.61
 blm,bench_peak_prims_per_kcycle,1000
 blm,bench_short_tile_prims_per_kcycle,28
 blm,bench_short_tiles_per_kcycle,13
-blm,cell_area_um2,11020.3
-blm,cell_power_mw,20.1438
+blm,cell_area_um2,10999.8
+blm,cell_power_mw,20.4086
 blm,core_area_um2,44162.7
 blm,die_area_um2,46008.4
-blm,excepted_endpoints,1148
-blm,exceptions,10
-blm,hold_slack_ns,0.012925
+blm,excepted_endpoints,1715
+blm,exceptions,12
+blm,hold_slack_ns,0.012719
 blm,max_delays_ns,1.176
 blm,period_ns,1.176
-blm,power_mw,114.182
-blm,setup_slack_ns,0.17066
-blm,synth_cells,59455
+blm,power_mw,114.46
+blm,setup_slack_ns,0.254571
+blm,synth_cells,61193
 blm,timed_endpoints,66366
-blm,wire_length_um,568865
+blm,wire_length_um,563496
+blm_1000,bench_cycles,64443
+blm_1000,bench_idle_end_ns,1172.3
+blm_1000,bench_idle_start_ns,572.3
+blm_1000,bench_load_end_ns,4561.3
+blm_1000,bench_load_start_ns,2161.3
+blm_1000,bench_peak_prims_per_kcycle,1000
+blm_1000,bench_short_tile_prims_per_kcycle,28
+blm_1000,bench_short_tiles_per_kcycle,13
+blm_1000,cell_area_um2,10999.8
+blm_1000,cell_power_mw,23.9577
+blm_1000,core_area_um2,44162.7
+blm_1000,die_area_um2,46008.4
+blm_1000,excepted_endpoints,1715
+blm_1000,exceptions,12
+blm_1000,hold_slack_ns,0.012719
+blm_1000,max_delays_ns,1
+blm_1000,period_ns,1
+blm_1000,power_mw,134.263
+blm_1000,setup_slack_ns,0.078571
+blm_1000,synth_cells,61193
+blm_1000,timed_endpoints,66366
+blm_1000,wire_length_um,563496
