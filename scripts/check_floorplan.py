@@ -30,11 +30,11 @@ PLACED_GROWTH = 0.10
 
 
 class Checks:
-    def __init__(self, pending):
+    def __init__(self, pending=None):
         self.passed = 0
         self.failed = 0
         self.open = 0
-        self.pending = pending
+        self.pending = pending or {}
         self.seen = set()
 
     # an item listed in the pending list as check-floorplan.ITEM is still run and printed, and
