@@ -8,8 +8,9 @@ none), and the test or run that covers it. Rows C1 to C9 came up while the block
 rows E1 to E6 while the spare cells were designed and first built (run sp1), and rows F1
 to F3 when release 1.1 missed the layer RC arrivals (runs r12, r14, t9, t10 and r16), and
 rows ECO1 to ECO3 from the review of the plan for the metal-only revision of release 1.3
-(run r18), and rows P1 to P5 from the review of the plan for the power recovery of release
-1.4 (runs r20 and r22). The metal-only stage that rows ECO1 to ECO3 name lives at release 1.3's commit
+(run r18), rows P1 to P5 from the review of the plan for the power recovery of release
+1.4 (runs r20 and r22), and rows G1 to G4 from the review of the plan for the 1,000 MHz
+speed grade of release 1.5, where that review numbered them S1 to S4 (runs r24 to r27). The metal-only stage that rows ECO1 to ECO3 name lives at release 1.3's commit
 (1b9209e), where ``make rev2-mutants`` ran the mutants that ``make revision2-mutants`` now runs.
 The last column says what the covering test or run has shown: bench results on the frozen RTL
 (ceb838a) and its bench, layout results on run r08 unless another run is named.
@@ -501,3 +502,48 @@ The last column says what the covering test or run has shown: bench results on t
        included), ``make gate-mutants``
      - bench 16 of 16 (r22); check-gates 12 of 12 runs; 13 of 13 gate mutants caught, the
        lost and inverted forced openings among them
+   * - G1
+     - Sign-off gives each bench run the period of the first clock in the design file
+       (1.176 ns), not the limits'. Under the 1,000 MHz configuration the workload would run
+       ``clk_core`` at 1.176 ns against an SDC of 1.000 ns, the power check would fail, and
+       power and IR would rest on 850 MHz activity. The idle check read a literal period from
+       the SDC, which has none once the period is a variable.
+     - high
+     - The 1,000 MHz grade has its own design file (``designs/blm_1000.json``, 1.000 ns), and
+       ``design.json`` keeps 1.176 ns. The idle check and the power tables take the period from
+       the design file of the grade that they judge, pass it to every run, and read it back.
+     - sign-off's power check at both grades, ``make check-idle-power GRADE=1000`` and
+       ``GRADE=850``, ``make power-table`` at both grades
+     - both grades' power checks passed (r27); the idle check failed on the 1.4 SDC with its
+       literal 1176 ps under the 1,000 MHz design file ("+17.6% off")
+   * - G2
+     - The plan let the mean insertion move and only published new figures. The tree settings
+       of 1.4 moved it by up to 55 ps between trials, and a chip balanced to 285.1 ps would have
+       to rebalance to take the new layout.
+     - medium
+     - The mean stays within 5 ps of 285.1 ps (SS) and 175.9 ps (FF). The routed block's root
+       buffer takes the threshold flavour that lands nearest the published figures.
+       ``make check-insertion`` holds the flow's mean to the figures in the integration notes.
+     - ``make check-insertion`` on each kept layout and in the clean run, sign-off ``clocks``
+     - 287.0 and 173.1 ps (r25 to r27, root buffer RVT); the check failed on a copy of the notes with
+       295.1 ps (-11.1 ps)
+   * - G3
+     - A register stage in the output credit loop makes it six cycles for five FIFO entries,
+       and the peak rate falls to 833 per 1,000 cycles. A stage after the fill register moves
+       the bank write past the cycle that the read interlock blocks.
+     - medium
+     - A stage in the credit loop comes with one more entry and credit, a fill-path stage goes
+       ahead of the fill register, and none goes into the merge-node or tag-lookup loops.
+       Release 1.5 needed no new stage, since no path class failed at 1.000 ns.
+     - the locked bench's peak rate and its fill and conflict runs, ``make check-merge-latency``
+     - peak 1,000 per 1,000 cycles and merge latency 5 cycles, RTL unchanged (r27)
+   * - G4
+     - The plan took the AXI deficit from release 1.3's slack. In 1.4 the worst path is
+       ``tri_ready`` at +170.7 ps, so ranking AXI first would misdirect the first fixes.
+     - low
+     - Carried-over slacks only bound the problem. The classes are ranked from the baseline
+       run at 1.000 ns.
+     - the baseline's table of worst slack and failing endpoints by path class
+       (``make path-classes``)
+     - r24: no class fails at placement or global route, the tag lookup is worst at global
+       route (+28.0 ps); the tree stage missed its margin on the configuration copy (0.0 ps)

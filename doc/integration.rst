@@ -115,6 +115,42 @@ includes the SRAM clock pins, which are clocked 21 to 68 ps ahead (at SS) of the
 drive them. ``clk_core`` runs at 850 MHz (1,176 ps) and ``clk_ring`` at 100 MHz,
 asynchronous to it. In scan shift both ports take the same 100 MHz shift clock.
 
+Speed grades
+------------
+
+Release 1.5 signs off one layout at two grades. The flow closes ``clk_core`` at 1.000 ns
+(``signoff/blm_1000.toml``, ``designs/blm_1000.json``) and ``signoff/blm.toml`` judges the
+same build at 1.176 ns. The port budgets, the uncertainty, the ring clock and the shift clock
+are the same at both grades. The hand-off views are written at 1.000 ns. Figures from run r27
+(f6183fb), which is not a signed-off release (see Known limits and open items):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1,000 MHz
+     - 850 MHz
+   * - Setup at SS, TT, FF (functional mode)
+     - +78.6, +201.7, +253.5 ps
+     - +254.6, +377.7, +429.5 ps
+   * - Hold at SS, TT, FF
+     - +39.2, +22.7, +12.7 ps
+     - the same
+   * - Standard-cell power, full load (sign-off, TT)
+     - 23.96 mW of 134.3 mW in all
+     - 20.41 mW of 114.5 mW in all
+   * - Idle share of standard-cell power (``check-idle-power``)
+     - 10.11%
+     - 10.28%
+   * - Static IR drop, VDD and VSS
+     - 2.12% and 1.96%
+     - 1.81% and 1.67%
+   * - Mean insertion of ``clk_core`` at SS and FF (flow)
+     - 287.0 and 173.1 ps
+     - the same
+
+The IR drop at 1,000 MHz uses the SRAMs' stated power scaled to the clock (1.77 and 3.53 mW).
+
 Resets
 ------
 
@@ -503,8 +539,12 @@ for.
 Open items
 ~~~~~~~~~~
 
-The 1,000 MHz grade is being closed for release 1.5. Its configuration is
-``signoff/blm_1000.toml``, and no figure of it has been measured yet.
+Release 1.5 (f6183fb, run r27) passed sign-off at both grades, but is not signed off. Its
+netlist, synthesized at 1.000 ns, fills 52.7% of the frozen core against the 52% starting
+utilization (at most 0.6% off), where release 1.4's filled 52.5%. The layer RC table's M6
+capacitance lies 8.0% above the fit of extraction on its routed block (limit 5%), although
+the 200 worst arrivals stay within 3.84%. Both stand in ``tb/pending``. The release runs of
+both configurations were not made.
 
 Three power measures were planned for release 1.4, and only the first, the entry clock
 gates, was made. The tree stage was set for the published insertion delay rather than for
