@@ -386,3 +386,48 @@ the paths, the diagnosis and what followed.
      - 0
      - 74,867 placed
      - 11,020
+   * - r24 baseline at 1.000 ns (record r27)
+     - e9eef57 (release 1.4's design, unchanged flow)
+     - routed; tree stage missed its margin (0.0 against 20 ps); 1.4's layout timed by
+       sign-off at 1.000 ns: -5.3 ps, 5 endpoints, ``tri_ready``
+     - +35.3 (flow)
+     - 0
+     - +12.2 at FF (flow)
+     - 0
+     - 0 (router)
+     - 61,209 synthesized
+     - not counted
+   * - t18 to t21 trials (record r27)
+     - no hold between the clocks in shift (t18), larger root buffer (t19), synthesis at higher
+       effort (t20), synthesis at 1.176 ns (t21)
+     - routed; t18 kept (+43.7 ps at the tree stage), t19 to t21 dropped
+     - +74.2 (t18), +78.0 (t19), +48.5 (t20), -251.5 (t21) (flow)
+     - not counted
+     - +13.1, +11.2, +11.8, +11.5 at FF (flow)
+     - 0
+     - 0 (router)
+     - 61,209, 61,209, 58,314, 59,471 synthesized
+     - not counted
+   * - r25 and r26 (record r27)
+     - 95441f1 (r25), 5824619 (r26)
+     - r25: sign-off at 850 MHz failed ``constrained`` (ring chains' scan ports) and
+       ``record``; its 1,000 MHz run was killed by the machine's memory without a verdict;
+       r26: flow only
+     - +74.2 (flow), +254.6 at 850 MHz (sign-off)
+     - 0
+     - +13.1 at FF
+     - 0
+     - 0
+     - 61,193 synthesized
+     - 11,000
+   * - r27 release 1.5, clean ``make signoff --record``
+     - f6183fb
+     - SIGNOFF PASS at 1,000 MHz (28) and 850 MHz (28); 3 of 14 project steps failed
+       (starting utilization twice, ``rc-check`` M6), listed in ``tb/pending``
+     - +78.6 at 1,000 MHz, +254.6 at 850 MHz (sign-off)
+     - 0
+     - +12.7 at FF
+     - 0
+     - 0
+     - 61,193 synthesized
+     - 11,000
