@@ -401,7 +401,7 @@ the paths, the diagnosis and what followed.
      - no hold between the clocks in shift (t18), larger root buffer (t19), synthesis at higher
        effort (t20), synthesis at 1.176 ns (t21)
      - routed; t18 kept (+43.7 ps at the tree stage), t19 to t21 dropped
-     - +74.2 (t18), +78.0 (t19), +48.5 (t20), -251.5 (t21) (flow)
+     - +74.2 (t18), +78.0 (t19), +48.5 (t20), -250.5 (t21) (flow, finished block)
      - not counted
      - +13.1, +11.2, +11.8, +11.5 at FF (flow)
      - 0
