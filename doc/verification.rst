@@ -294,14 +294,14 @@ layout (``make final``) and overwrites the committed picture.
      - reports each tool, NumPy or platform that is missing, and prints one line when all
        are found
    * - ``make ci``
-     - the test command that CI runs: sign-off's source checks, bench, coverage and mutants
-       (always 8 jobs), the merge latency check, the flow through detailed placement,
+     - the test command that CI runs, its steps side by side within ``THREADS``: sign-off's
+       source checks, bench, coverage and mutants at 1,000 MHz, its lock, design and bench
+       at 850 MHz, the merge latency check, the flow through detailed placement,
        equivalence of the globally placed netlist, the early sign-off checks, the floorplan
-       check and the spare-cell check on the placed block, the 44 mutants of revision 2's
-       logic (``revision2-mutants``), and the entry clock gates' check and its mutants
-       (``gate-mutants``). Its last line gives the steps passed and failed. On a clean clone
-       of 7cc38e9 with an empty HOME, alone on the machine, it ended "9 passed, 0 failed"
-       after 51 minutes.
+       check and the spare-cell check on the placed block. Each step's log is in
+       ``build/ci``. Its last line gives the steps passed and failed. On a clean clone of
+       4fa80f1 with an empty HOME it ended "9 passed, 0 failed" after 665 s. The two mutant
+       sets (``revision2-mutants``, ``gate-mutants``) are steps of ``make signoff``.
    * - ``make bench``, ``make bench-sim``
      - every bench run, in Verilator and in the four-state simulator (about a minute to
        build the Verilator bench, then a few seconds)
@@ -355,13 +355,16 @@ about grid vias at the ends of the rows (excerpts in ``tools/logs``).
 ``make -n`` is not a dry run for ``signoff``, ``ci``, ``checks`` and
 ``check-merge-latency``, because their recipes call make again, so make runs them.
 
-``make signoff`` of release 1.4 ends with ``signoff: 0 of 8 steps failed``, that of release
+``make signoff`` builds the layout once at 1,000 MHz, signs it off for ``blm_1000`` and then
+for ``blm``, the second beside the project's checks, and ends with the power tables of both
+grades. That of release 1.5 (run r27) ended with ``signoff: 3 of 14 steps failed``, the
+items listed in ``tb/pending``. ``make signoff`` of release 1.4 ends with ``signoff: 0 of 8 steps failed``, that of release
 1.3 (at its commit) with ``signoff: 0 of 9 steps failed``, and that of release 1.2 with
 ``signoff: 0 of 8 steps failed``. That of release 1.1 ends with ``signoff: 1 of 7 steps
 failed``, the layer RC arrivals of ``rc-check``.
 
-The release run is ``signoff run signoff/blm.toml --release`` with an ``--out`` folder of its
-own, on the build of the signed-off run and from a commit that carries that run's figures in
+The release run is ``signoff run signoff/NAME.toml --release`` for each grade, with an
+``--out`` folder of its own, on the build of the signed-off run and from a commit that carries that run's figures in
 ``runs/signoff.csv``. Run r23 was made that way on r22's build, from 6059179.
 
 To rebuild an earlier release, clone the repository, check out the release's commit, point
