@@ -431,3 +431,14 @@ the paths, the diagnosis and what followed.
      - 0
      - 61,193 synthesized
      - 11,000
+   * - r28, r29 release runs of 1.5 on r27's build
+     - f6183fb, records of 669b38f
+     - sign-off ``--release`` of ``blm_1000`` (r28) and ``blm`` (r29), PASS (29 each), record
+       passed
+     - +78.6 and +254.6 (sign-off)
+     - 0
+     - +12.7 at FF
+     - 0
+     - 0
+     - 61,193 synthesized
+     - 11,000

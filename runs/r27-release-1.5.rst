@@ -11,8 +11,11 @@ in SIGNOFF PASS: "SIGNOFF PASS blm_1000: 28 passed; not applicable: frozen, ante
 levels, faults, record" and "SIGNOFF PASS blm: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record". The target itself ended with ``signoff: 3 of 14 steps
 failed``: ``check-floorplan`` and ``check-floorplan-final`` (item ``start_utilization``) and
-``rc-check`` (layer M6). Both stand in ``tb/pending``. The release runs (``--release``) were
-not made.
+``rc-check`` (layer M6). Both stand in ``tb/pending``. The release runs r28 and r29
+(``signoff run signoff/blm_1000.toml --release`` and ``signoff/blm.toml``, ``-j 6`` each, side
+by side on r27's build, from 669b38f, which carries r27's figures) ended "SIGNOFF PASS
+blm_1000: 29 passed" and "SIGNOFF PASS blm: 29 passed", with the record check passing, in
+about an hour.
 
 Baseline at 1.000 ns (r24)
 --------------------------
@@ -213,8 +216,6 @@ Open and unchecked
   closing at 1.000 ns (t21) placed the chain ends of the new netlist far from their pins and
   missed by 243 ps at placement, so it was dropped too.
 * ``rc-check``: M6 capacitance +8.0% against the fit (limit 5%); the table was not refitted.
-* The release runs of both configurations were not made, so the record check has not compared
-  r27's figures.
 * r25's 1,000 MHz sign-off was stopped by the machine's memory (the process was killed with
   other runs beside it) before its verdict. r26 repeated r25's layout with the scan-port fix
   and was used only for a check of the constraints, which did not end before r27.
