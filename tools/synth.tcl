@@ -39,7 +39,10 @@ read_sdc -read_dir /opt/signoff $sdc
 # the clock gates are instantiated, and stay even where an enable looks constant
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize -stages [file join $out stages]
+# high effort: at 1.000 ns the medium build came out 1.3% larger in cell area than the netlist
+# that the outline was frozen for (starting utilization 52.7% against 52% +/- 0.6%); high keeps
+# the better of a high and a medium build
+synthesize -effort high -stages [file join $out stages]
 
 # results
 report_results > [file join $out results.rpt]
