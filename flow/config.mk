@@ -59,7 +59,7 @@ export CTS_ROOT_BUF ?= BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE ?= 60
 export CTS_APPLY_NDR ?= half
 # mean insertion delay at the registers that the integration notes publish, which the routed
-# block's root buffer is trimmed toward
+# block's clock trunk is trimmed toward
 export CLOCK_MEAN_SS_PS = 285.1
 export CLOCK_MEAN_FF_PS = 175.9
 

@@ -35,32 +35,82 @@ foreach scene [lmap scene [get_scenes] { get_name $scene }] {
 }
 utl::info FLW 993 [format "routed block: setup %.1f ps, hold %.1f ps" $setup $hold]
 
-# mean insertion trimmed at the root
+# mean insertion trimmed on the clock trunk
 # the chip balances its tree against the published mean insertion delay, and the routed tree
-# lands up to 8 ps away from the estimate that built it (5.0 ps early at SS and FF in run t18),
-# so the root buffer takes the threshold flavour whose means lie nearest the published ones;
-# the flavours share one footprint and pin shapes, so no wire moves
-set root [get_cells -of_objects [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]]
-if { [llength $root] != 1 || ![regexp {^(.+_ASAP7_75t_)[A-Z]+$} [get_property $root ref_name] -> family] } {
-  utl::error FLW 997 "clk_core has no single root buffer to trim"
+# lands up to 8 ps away from the estimate that built it (5.0 ps early at SS and FF in run t18);
+# a new netlist moves it by up to 15 ps more (12.3 ps early with only the root to trim, t20).
+# The trunk is the buffers that every register's clock passes, level by level from the port (up
+# to three levels); each level takes the threshold flavour of the combination whose means lie
+# nearest the published ones. A level's cells change together, so the skew below it stays; the
+# flavours share one footprint and pin shapes, so no wire moves.
+proc trunk_levels { net depth } {
+  set levels {}
+  set nets [list $net]
+  while { [llength $levels] < $depth } {
+    set cells {}
+    set next {}
+    foreach level_net $nets {
+      foreach pin [get_pins -quiet -of_objects $level_net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if { [string match macro_clk* [get_full_name $cell]]
+             || ![regexp {^BUF.*_ASAP7_75t_[A-Z]+$} [get_property $cell ref_name]] } {
+          return $levels
+        }
+        lappend cells $cell
+        lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+    if { [llength $cells] == 0 } {
+      return $levels
+    }
+    lappend levels $cells
+    set nets $next
+  }
+  return $levels
+}
+
+proc set_level_flavour { cells flavour } {
+  foreach cell $cells {
+    regexp {^(.+_ASAP7_75t_)[A-Z]+$} [get_property $cell ref_name] -> family
+    replace_cell [get_full_name $cell] $family$flavour
+  }
+}
+
+set levels [trunk_levels [get_nets clk_core] 3]
+if { [llength $levels] == 0 } {
+  utl::error FLW 997 "clk_core has no trunk buffer to trim"
+}
+set flavours {SL L R}
+set combinations {{}}
+foreach cells $levels {
+  set longer {}
+  foreach combination $combinations {
+    foreach flavour $flavours {
+      lappend longer [concat $combination [list $flavour]]
+    }
+  }
+  set combinations $longer
 }
 set best {}
-foreach flavour {SL L R} {
-  if { [get_lib_cells -quiet */$family$flavour] == {} } {
-    continue
+foreach combination $combinations {
+  foreach cells $levels flavour $combination {
+    set_level_flavour $cells $flavour
   }
-  replace_cell [get_full_name $root] $family$flavour
   set slow [mean_insertion clk_core func_slow]
   set fast [mean_insertion clk_core func_fast]
   set error [expr { max(abs($slow - $::env(CLOCK_MEAN_SS_PS)), abs($fast - $::env(CLOCK_MEAN_FF_PS))) }]
-  utl::info FLW 998 [format "root %s: mean insertion %.1f ps at SS, %.1f ps at FF" $family$flavour $slow $fast]
+  utl::info FLW 998 [format "trunk %s: mean insertion %.1f ps at SS, %.1f ps at FF" \
+    [join $combination /] $slow $fast]
   if { $best == {} || $error < [lindex $best 1] } {
-    set best [list $family$flavour $error]
+    set best [list $combination $error]
   }
 }
-replace_cell [get_full_name $root] [lindex $best 0]
-utl::info FLW 999 [format "root buffer %s, %.1f ps at most from the published %s ps at SS and %s ps at FF" \
-  [lindex $best 0] [lindex $best 1] $::env(CLOCK_MEAN_SS_PS) $::env(CLOCK_MEAN_FF_PS)]
+foreach cells $levels flavour [lindex $best 0] {
+  set_level_flavour $cells $flavour
+}
+utl::info FLW 999 [format "trunk of %s (%s), %.1f ps at most from the published %s ps at SS and %s ps at FF" \
+  [join [lmap cells $levels { llength $cells }] "+"] [join [lindex $best 0] /] [lindex $best 1] \
+  $::env(CLOCK_MEAN_SS_PS) $::env(CLOCK_MEAN_FF_PS)]
 set setup 1e30
 set hold 1e30
 foreach scene [lmap scene [get_scenes] { get_name $scene }] {
