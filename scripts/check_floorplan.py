@@ -396,8 +396,9 @@ def check_scan(checks, layout, settings, masters):
             net = net_of.get((source, following))
         return None
 
+    # timing repair may drive a chain's end through a clock inverter (CKINVDC) as well
     def buffer_cell(inst):
-        return re.match(r"(BUF|INV|HB)", components[inst]["master"]) is not None
+        return re.match(r"(BUF|INV|CKINV|HB)", components[inst]["master"]) is not None
 
     def root_of(net):
         """Port or cell output behind a net, through buffers and inverters."""
@@ -506,7 +507,7 @@ def check_scan_ends(checks, layout, settings, masters):
         return ((low_x + high_x) / 2, (low_y + high_y) / 2)
 
     def is_buffer(inst):
-        return components[inst]["master"].startswith(("BUF", "INV", "HB"))
+        return components[inst]["master"].startswith(("BUF", "INV", "CKINV", "HB"))
 
     def walk_in(pin):
         """Cells from a scan input to the first flop: buffers, inverters, then the flop."""
