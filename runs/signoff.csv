@@ -7,20 +7,20 @@ blm,bench_load_start_ns,2454.61
 blm,bench_peak_prims_per_kcycle,1000
 blm,bench_short_tile_prims_per_kcycle,28
 blm,bench_short_tiles_per_kcycle,13
-blm,cell_area_um2,10999.8
-blm,cell_power_mw,20.4086
+blm,cell_area_um2,10913.2
+blm,cell_power_mw,19.6176
 blm,core_area_um2,44162.7
 blm,die_area_um2,46008.4
 blm,excepted_endpoints,1715
 blm,exceptions,12
-blm,hold_slack_ns,0.012719
+blm,hold_slack_ns,0.008802
 blm,max_delays_ns,1.176
 blm,period_ns,1.176
-blm,power_mw,114.46
-blm,setup_slack_ns,0.254571
-blm,synth_cells,61193
+blm,power_mw,113.63
+blm,setup_slack_ns,0.249639
+blm,synth_cells,58298
 blm,timed_endpoints,66366
-blm,wire_length_um,563496
+blm,wire_length_um,562755
 blm_1000,bench_cycles,64443
 blm_1000,bench_idle_end_ns,1172.3
 blm_1000,bench_idle_start_ns,572.3
@@ -29,17 +29,17 @@ blm_1000,bench_load_start_ns,2161.3
 blm_1000,bench_peak_prims_per_kcycle,1000
 blm_1000,bench_short_tile_prims_per_kcycle,28
 blm_1000,bench_short_tiles_per_kcycle,13
-blm_1000,cell_area_um2,10999.8
-blm_1000,cell_power_mw,23.9577
+blm_1000,cell_area_um2,10913.2
+blm_1000,cell_power_mw,23.0262
 blm_1000,core_area_um2,44162.7
 blm_1000,die_area_um2,46008.4
 blm_1000,excepted_endpoints,1715
 blm_1000,exceptions,12
-blm_1000,hold_slack_ns,0.012719
+blm_1000,hold_slack_ns,0.008802
 blm_1000,max_delays_ns,1
 blm_1000,period_ns,1
-blm_1000,power_mw,134.263
-blm_1000,setup_slack_ns,0.078571
-blm_1000,synth_cells,61193
+blm_1000,power_mw,133.286
+blm_1000,setup_slack_ns,0.073639
+blm_1000,synth_cells,58298
 blm_1000,timed_endpoints,66366
-blm_1000,wire_length_um,563496
+blm_1000,wire_length_um,562755
