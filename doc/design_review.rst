@@ -514,19 +514,22 @@ The last column says what the covering test or run has shown: bench results on t
        the design file of the grade that they judge, pass it to every run, and read it back.
      - sign-off's power check at both grades, ``make check-idle-power GRADE=1000`` and
        ``GRADE=850``, ``make power-table`` at both grades
-     - both grades' power checks passed (r27); the idle check failed on the 1.4 SDC with its
+     - both grades' power checks passed (r27, r30); the idle check failed on the 1.4 SDC with its
        literal 1176 ps under the 1,000 MHz design file ("+17.6% off")
    * - G2
      - The plan let the mean insertion move and only published new figures. The tree settings
        of 1.4 moved it by up to 55 ps between trials, and a chip balanced to 285.1 ps would have
        to rebalance to take the new layout.
      - medium
-     - The mean stays within 5 ps of 285.1 ps (SS) and 175.9 ps (FF). The routed block's root
-       buffer takes the threshold flavour that lands nearest the published figures.
+     - The mean stays within 5 ps of 285.1 ps (SS) and 175.9 ps (FF). The routed block's clock
+       trunk (the buffer levels that every register's clock passes, up to three) takes the
+       threshold flavours that land nearest the published figures; the root alone spanned
+       11 ps, and a new netlist moved the mean by up to 15 ps (trial t20: 12.3 ps off).
        ``make check-insertion`` holds the flow's mean to the figures in the integration notes.
      - ``make check-insertion`` on each kept layout and in the clean run, sign-off ``clocks``
-     - 287.0 and 173.1 ps (r25 to r27, root buffer RVT); the check failed on a copy of the notes with
-       295.1 ps (-11.1 ps)
+     - 282.4 and 179.6 ps (r30, trunk L/SL, 3.7 ps off); 287.0 and 173.1 ps (r27, root RVT);
+       the check failed on a copy of the notes with 295.1 ps (-11.1 ps). Sign-off's mean at the
+       port registers at FF reads 182.0 ps in r30 (open, Integration notes)
    * - G3
      - A register stage in the output credit loop makes it six cycles for five FIFO entries,
        and the peak rate falls to 833 per 1,000 cycles. A stage after the fill register moves
@@ -536,7 +539,7 @@ The last column says what the covering test or run has shown: bench results on t
        ahead of the fill register, and none goes into the merge-node or tag-lookup loops.
        Release 1.5 needed no new stage, since no path class failed at 1.000 ns.
      - the locked bench's peak rate and its fill and conflict runs, ``make check-merge-latency``
-     - peak 1,000 per 1,000 cycles and merge latency 5 cycles, RTL unchanged (r27)
+     - peak 1,000 per 1,000 cycles and merge latency 5 cycles, RTL unchanged (r27, r30)
    * - G4
      - The plan took the AXI deficit from release 1.3's slack. In 1.4 the worst path is
        ``tri_ready`` at +170.7 ps, so ranking AXI first would misdirect the first fixes.

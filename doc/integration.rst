@@ -5,7 +5,8 @@ The bin list merger is delivered as a hardened block, placed once in each of the
 shader cores. ``make views`` builds the hand-off set from the signed-off layout into
 ``build/views``: the GDS, the LEF abstract, a Liberty timing view for each of the SS, TT and
 FF corners, the routed netlist, the SPEF of each corner and the SDC of each mode. None of
-them is committed. Figures below come from run r22 (release 1.4) unless another run is named.
+them is committed. The views are written at 1.000 ns. Figures below come from run r30 (release
+1.5, commit 6765d03) unless another run is named.
 
 Outline
 -------
@@ -28,7 +29,7 @@ Pins
      - Input and output delay outside the block
    * - AXI read manager (``axi_*``)
      - west, M4
-     - 530 ps of the 1,176 ps core period
+     - 530 ps of the core period (1,000 or 1,176 ps)
    * - Tile job (``job_*``)
      - south, M5
      - 470 ps
@@ -67,35 +68,38 @@ The chip's tree must balance its own registers against the block's insertion del
    * - ``clk_core``
      - SS
      - 14,691
-     - 262.1 to 317.2
-     - 284.0
-     - 217.8 to 314.2
+     - 261.5 to 309.6
+     - 282.4
+     - 201.7 to 293.3
    * - ``clk_core``
      - FF
      - 14,691
-     - 161.3 to 199.3
-     - 175.5
-     - 139.5 to 197.8
+     - 162.0 to 205.1
+     - 179.6
+     - 130.7 to 199.3
    * - ``clk_ring``
      - SS
      - 905
-     - 114.0 to 117.2
-     - 115.7
-     - 86.8 to 95.8
+     - 108.1 to 114.7
+     - 110.8
+     - 80.1 to 93.6
    * - ``clk_ring``
      - FF
      - 905
-     - 66.1 to 69.0
-     - 67.6
-     - 53.6 to 59.4
+     - 62.1 to 68.8
+     - 65.1
+     - 49.6 to 59.6
 
 The register figures are the flow's own report of the finished block (message FLW-0961), and
 the ``clk_core`` count includes the 192 spare flip-flops. The sign-off command's mean clock
-arrival at the registers of ``clk_core`` is 286.8 ps at SS and 177.9 ps at FF.
+arrival at the port registers of ``clk_core`` is 285.2 ps at SS and 182.0 ps at FF: it reads
+2.4 to 2.8 ps later than the flow on this layout, so its FF figure lies 6.1 ps over the
+published one below.
 
 A chip balances its tree to the published mean insertion of ``clk_core`` below, which
 releases 1.1 to 1.3 took from the same report (run r12). The mean of a later release must
-stay within 5 ps of it at each corner. Release 1.4's means lie within 1.1 ps.
+stay within 5 ps of it at each corner. Release 1.4's means lay within 1.1 ps, release 1.5's
+within 3.7 ps (the flow's figures above, ``make check-insertion``).
 
 .. list-table:: Published mean insertion delay at the registers
    :header-rows: 1
@@ -107,12 +111,12 @@ stay within 5 ps of it at each corner. Release 1.4's means lie within 1.1 ps.
      - 285.1
      - 175.9
 
-Sign-off's port skew is 35.3 ps, and its ``clocks`` check finds the
-registers on port paths inside its window around the mean. The spread of insertion at SS grew from 40 to 55 ps with the entry clock gates
-of release 1.4, and the clock-tree paths of the timing view widened with it.
+Sign-off's port skew is 28.3 ps, and its ``clocks`` check finds the
+registers on port paths inside its window around the mean at both grades. The spread of insertion at SS grew from 40 to 55 ps with the entry clock gates
+of release 1.4 and is 48.1 ps in release 1.5, whose tree has 629 buffers (775 in 1.4).
 The timing view's clock-tree paths are given at its first input slew; their minimum
-includes the SRAM clock pins, which are clocked 21 to 68 ps ahead (at SS) of the registers that
-drive them. ``clk_core`` runs at 850 MHz (1,176 ps) and ``clk_ring`` at 100 MHz,
+includes the SRAM clock pins, which were clocked 21 to 68 ps ahead (at SS, run r22) of the registers that
+drive them. ``clk_core`` runs at 1,000 MHz (1,000 ps) or 850 MHz (1,176 ps) by speed grade, and ``clk_ring`` at 100 MHz,
 asynchronous to it. In scan shift both ports take the same 100 MHz shift clock.
 
 Speed grades
@@ -121,8 +125,8 @@ Speed grades
 Release 1.5 signs off one layout at two grades. The flow closes ``clk_core`` at 1.000 ns
 (``signoff/blm_1000.toml``, ``designs/blm_1000.json``) and ``signoff/blm.toml`` judges the
 same build at 1.176 ns. The port budgets, the uncertainty, the ring clock and the shift clock
-are the same at both grades. The hand-off views are written at 1.000 ns. Figures from run r27
-(f6183fb), which is not a signed-off release (see Known limits and open items):
+are the same at both grades. The hand-off views are written at 1.000 ns. Figures from run r30
+(6765d03), signed off at both grades:
 
 .. list-table::
    :header-rows: 1
@@ -131,22 +135,25 @@ are the same at both grades. The hand-off views are written at 1.000 ns. Figures
      - 1,000 MHz
      - 850 MHz
    * - Setup at SS, TT, FF (functional mode)
-     - +78.6, +201.7, +253.5 ps
-     - +254.6, +377.7, +429.5 ps
+     - +73.6, +185.5, +244.5 ps
+     - +249.6, +361.5, +420.5 ps
    * - Hold at SS, TT, FF
-     - +39.2, +22.7, +12.7 ps
+     - +39.3, +22.6, +8.8 ps
+     - the same
+   * - Setup in shift at SS, TT, FF
+     - +5.507, +5.986, +6.249 ns
      - the same
    * - Standard-cell power, full load (sign-off, TT)
-     - 23.96 mW of 134.3 mW in all
-     - 20.41 mW of 114.5 mW in all
+     - 23.03 mW of 133.3 mW in all
+     - 19.62 mW of 113.6 mW in all
    * - Idle share of standard-cell power (``check-idle-power``)
+     - 9.93%
      - 10.11%
-     - 10.28%
    * - Static IR drop, VDD and VSS
      - 2.12% and 1.96%
      - 1.81% and 1.67%
    * - Mean insertion of ``clk_core`` at SS and FF (flow)
-     - 287.0 and 173.1 ps
+     - 282.4 and 179.6 ps
      - the same
 
 The IR drop at 1,000 MHz uses the SRAMs' stated power scaled to the clock (1.77 and 3.53 mW).
@@ -183,8 +190,9 @@ straps lie under the bumps. The chip must feed the block from bumps at the posit
 ``flow/floorplan.py`` derives: a checkerboard of 16 um pads at 25 um pitch, starting at
 (19.664, 8.620) um from the die's lower left corner, 36 bumps of each rail, each rail's own
 bumps 50 um apart along a row or column. Each bump feeds the M9 straps of its own net under
-its pad. With these feed points the static drop is 1.81% of the 0.7 V supply (12.6 mV) on the
-worse rail (run r22, sign-off ``ir``; 1.81% in r08 as well); this is the block's own share, and the chip's drop
+its pad. With these feed points the static drop is 1.81% of the 0.7 V supply (12.7 mV) on the
+worse rail at 850 MHz and 2.12% (14.8 mV) at 1,000 MHz (run r30, sign-off ``ir``; 1.81% in r08 and
+r22 as well); this is the block's own share, and the chip's drop
 from the package to the bumps comes on top of it.
 
 .. list-table::
@@ -195,22 +203,24 @@ from the package to the bumps comes on top of it.
      - SRAMs (mW, estimate)
      - Source
    * - Full load, workload run
-     - 20.14
+     - 19.62
      - 94.0
-     - sign-off ``power``, 114.2 mW in all
+     - sign-off ``power``, 113.6 mW in all
    * - Full load, workload run
-     - 20.51
+     - 19.96
      - 57.0
      - ``make check-idle-power GRADE=850``
    * - Idle, clocks running, no tile job
-     - 2.13
+     - 2.02
      - 2.06
      - ``make check-idle-power GRADE=850``
 
 The two full-load rows time the same window of the workload run; they differ in the SRAMs
 because the sign-off command and the project's check read the SRAM view's power
-differently, and the standard cells differ by 1.8%. Idle standard-cell power is
-10.37% of full load against the 15% target. The SRAM figures come from the kit's views,
+differently, and the standard cells differ by 1.7%. The table is at 850 MHz; the Speed
+grades section gives 1,000 MHz. Idle standard-cell power is 10.11% of full load against
+the 15% target (9.93% at 1,000 MHz). Release 1.4 took 20.14 mW at full load and 10.37% in
+idle (run r22). The SRAM figures come from the kit's views,
 whose power is stated rather than modelled, and are estimates. Release 1.0 took 28.3 mW of
 standard-cell power at full load and 2.71 mW in idle (run r08). Release 1.3 took 29.14 mW at
 full load (sign-off, rebuilt for run r22's record) and 3.26 mW in idle (the project's check,
@@ -531,7 +541,8 @@ Software that must serve both interface revisions reads ``ID`` before it relies 
 Known limits and open items
 ---------------------------
 
-Release 1.4 passed sign-off and every project check in run r22. The items below are known
+Release 1.5 passed sign-off at both grades and every project step in run r30 (release 1.4
+in run r22). The items below are known
 and not closed by a check. The open items can still be closed by later work on the block,
 and the known limits are properties of its models, views and checks that a chip must allow
 for.
@@ -539,12 +550,23 @@ for.
 Open items
 ~~~~~~~~~~
 
-Release 1.5 (f6183fb, run r27) passed sign-off at both grades, but is not signed off. Its
-netlist, synthesized at 1.000 ns, fills 52.7% of the frozen core against the 52% starting
-utilization (at most 0.6% off), where release 1.4's filled 52.5%. The layer RC table's M6
-capacitance lies 8.0% above the fit of extraction on its routed block (limit 5%), although
-the 200 worst arrivals stay within 3.84%. Both stand in ``tb/pending``. The release runs of
-both configurations (r28, r29) passed.
+Release 1.5's first clean run (f6183fb, run r27) left the starting utilization (52.7%, from
+the netlist synthesized at 1.000 ns at medium effort) and the layer RC table's M6 capacitance
+(+8.0%) open. Synthesis at high effort and a table refitted on r27's block closed both in
+run r30 (52.5%; every layer within 4.7%). What stays weak in release 1.5:
+
+* Sign-off's mean clock arrival of ``clk_core`` at the port registers at FF is 182.0 ps,
+  6.1 ps over the published 175.9 ps, where the flow's mean over all registers, which the
+  project step holds, is 179.6 ps (see Clocks). The threshold trim of the trunk cannot
+  bring both corners of this tree within 3 ps, and the offset between sign-off and the flow
+  is not modelled.
+* Hold at FF is +8.8 ps (a scan input of the configuration copy), the lowest of the
+  releases (1.4: +12.9 ps).
+* Against run r27 the hold buffers grew from 2.64 to 3.38% of the cell area and the SLVT
+  share from 1.03 to 1.96%, on the netlist of high effort; both are far inside their limits
+  and were not traced path by path. The skew at SS is 49.0 ps (r27: 34.7 ps).
+* The M2 and M3 capacitance of the layer table lie 4.7% from extraction on r30's block, 0.3%
+  inside the limit; ``rc-check`` on each later layout decides.
 
 Three power measures were planned for release 1.4, and only the first, the entry clock
 gates, was made. The tree stage was set for the published insertion delay rather than for
@@ -559,14 +581,16 @@ value at full load and are not gated. The tag allocation cannot be predicted a c
 and the fill register was not taken up.
 
 With the branches of the entry gates, the skew of ``clk_core`` at SS grew from 39.9 to
-55.0 ps and the hold buffers from 2.37 to 4.24% of the cell area. Both are inside their
-limits and were not reduced.
+55.0 ps and the hold buffers from 2.37 to 4.24% of the cell area in release 1.4 (49.0 ps and
+3.38% in release 1.5). Both are inside their limits and were not reduced.
 
 The mean insertion delay rests on the tree setting of 60 sinks a leaf cluster, which the
-twelve trials found. Between those trials the mean moved by up to 55 ps at SS. The flow
-reports it (message FLW-0961) and the sign-off ``clocks`` check judges the registers on port
-paths, but no project check holds the mean to the published 285.1 and 175.9 ps. A later
-change to the RTL or the flow must therefore read it again (see Clocks).
+twelve trials of release 1.4 found, and on the trim of release 1.5: the routed block's clock
+trunk (the buffer levels that every register's clock passes) takes the threshold flavours
+whose means lie nearest the published 285.1 and 175.9 ps. ``make check-insertion`` holds the
+flow's mean within 5 ps of the figures in section Clocks, in ``make signoff`` and on every
+kept layout. A new netlist moved the mean by up to 15 ps before the trim (release 1.5's
+trials), so the trim's range, not the tree setting, is what keeps it in the window.
 
 The mutant check of the sign-off command lists survivors in the forced opening of the gates
 (``admitting`` inverted, run r20). They change no output, and its prover could not model
@@ -576,10 +600,10 @@ catch both kinds (Verification, Own checks).
 The changes of setup and hold slack against release 1.3 were not traced path by path. The
 record of run r22 gives the worst paths of both releases.
 
-``make ci`` took 51 minutes on a clean clone of 7cc38e9, well over the 20 minutes aimed at.
-Most of that time goes to the mutant builds. The 44 mutants of revision 2's logic and the
-13 gate mutants each build the testbench in Verilator, four at a time with two jobs each, and
-this parallelism was not raised to the machine's cores in release 1.4.
+``make ci`` took 51 minutes on a clean clone of 7cc38e9 in release 1.4. In release 1.5 its
+steps run side by side within the thread count, and the two mutant sets of the project moved
+to ``make signoff``: 665 s on a fresh clone of 4fa80f1 with an empty HOME (Verification,
+Running the flow and the checks).
 
 Known limits
 ~~~~~~~~~~~~
@@ -589,7 +613,8 @@ and is an estimate, and so is their share of the power.
 
 The layer RC table prices every wire of a layer alike. Lone wires in channels and over
 macros therefore read high under the estimate (runs r07, r12, r16), and a weak cell on a
-long net reads late (run r20). The largest arrival difference of release 1.4 is +3.80%
+long net reads late (run r20). The largest arrival difference is +4.27% in release 1.5
+(run r30) and was +3.80% in release 1.4,
 against the limit of 5%, after the output paths were sized to 60 ps of slew. Without that
 sizing, r20 read +8.69%.
 
