@@ -123,6 +123,17 @@ delay move by tens of picoseconds with its cells and leaf cluster size (``CTS_BU
 insertion delay reads the flow's report (FLW-0961) after every change and sets the cluster
 size for it, as release 1.4 did (run r22's record).
 
+A new netlist moves the routed mean by up to 15 ps as well. The ECO stage (``flow/eco.tcl``)
+therefore gives the clock trunk, the buffer levels that every register's clock passes (up to
+three), the threshold flavours whose means lie nearest the published figures
+(``CLOCK_MEAN_SS_PS``, ``CLOCK_MEAN_FF_PS``); flavours share a footprint, so no wire moves.
+On release 1.5's block this spanned 276.9 to 314.1 ps at SS and left the mean 3.7 ps from the
+published figures, where the root alone spanned 11 ps (run r30's record).
+
+The outline is frozen for the netlist of the RTL freeze. A synthesis at a shorter period
+grows the cells: at 1.000 ns the medium effort gave 1.3% more cell area than at freeze and
+broke the starting utilization, and high effort kept it (run r30's record).
+
 Scan chain ends
 ---------------
 
