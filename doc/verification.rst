@@ -357,15 +357,17 @@ about grid vias at the ends of the rows (excerpts in ``tools/logs``).
 
 ``make signoff`` builds the layout once at 1,000 MHz, signs it off for ``blm_1000`` and then
 for ``blm``, the second beside the project's checks, and ends with the power tables of both
-grades. That of release 1.5 (run r27) ended with ``signoff: 3 of 14 steps failed``, the
-items listed in ``tb/pending``. ``make signoff`` of release 1.4 ends with ``signoff: 0 of 8 steps failed``, that of release
+grades. That of release 1.5 (run r30, 124 minutes) ends with ``signoff: 0 of 14 steps
+failed`` and SIGNOFF PASS at both grades; its first run, r27, ended with ``signoff: 3 of 14
+steps failed`` (starting utilization twice, layer RC on M6). ``make signoff`` of release 1.4 ends with ``signoff: 0 of 8 steps failed``, that of release
 1.3 (at its commit) with ``signoff: 0 of 9 steps failed``, and that of release 1.2 with
 ``signoff: 0 of 8 steps failed``. That of release 1.1 ends with ``signoff: 1 of 7 steps
 failed``, the layer RC arrivals of ``rc-check``.
 
 The release run is ``signoff run signoff/NAME.toml --release`` for each grade, with an
 ``--out`` folder of its own, on the build of the signed-off run and from a commit that carries that run's figures in
-``runs/signoff.csv``. Run r23 was made that way on r22's build, from 6059179.
+``runs/signoff.csv``. Run r23 was made that way on r22's build, from 6059179, and runs r31
+and r32 on r30's build, from 2667928.
 
 To rebuild an earlier release, clone the repository, check out the release's commit, point
 ``build`` at an empty folder and run ``make signoff THREADS=8``. At release 1.3's commit

@@ -442,3 +442,35 @@ the paths, the diagnosis and what followed.
      - 0
      - 61,193 synthesized
      - 11,000
+   * - t22 trial (record r30)
+     - 6765d03's content (synthesis at high effort, trunk trim, refitted layer table)
+     - finished block; floorplan, insertion, layer RC and equivalence checks; chain walk
+       fixed after it; sign-off slack check stopped after its reports (no violation)
+     - +70.8 (flow)
+     - 0
+     - +7.9 at FF (flow)
+     - 0
+     - 0 (router)
+     - 58,314 synthesized
+     - 10,913
+   * - r30 release 1.5, clean ``make signoff --record``
+     - 6765d03
+     - SIGNOFF PASS at 1,000 MHz (28) and 850 MHz (28); 0 of 14 project steps failed
+     - +73.6 at 1,000 MHz, +249.6 at 850 MHz (sign-off)
+     - 0
+     - +8.8 at FF
+     - 0
+     - 0
+     - 58,298 synthesized
+     - 10,913
+   * - r31, r32 release runs of 1.5 on r30's build
+     - 6765d03, records of 2667928
+     - sign-off ``--release`` of ``blm_1000`` (r31) and ``blm`` (r32), PASS (29 each), record
+       24 of 24 each
+     - +73.6 and +249.6 (sign-off)
+     - 0
+     - +8.8 at FF
+     - 0
+     - 0
+     - 58,298 synthesized
+     - 10,913
