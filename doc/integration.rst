@@ -602,7 +602,7 @@ record of run r22 gives the worst paths of both releases.
 
 ``make ci`` took 51 minutes on a clean clone of 7cc38e9 in release 1.4. In release 1.5 its
 steps run side by side within the thread count, and the two mutant sets of the project moved
-to ``make signoff``: 665 s on a fresh clone of 4fa80f1 with an empty HOME (Verification,
+to ``make signoff``: 665 s on a fresh clone of 4fa80f1 and 685 s on 598b046 with an empty HOME (Verification,
 Running the flow and the checks).
 
 Known limits

@@ -300,7 +300,8 @@ layout (``make final``) and overwrites the committed picture.
        equivalence of the globally placed netlist, the early sign-off checks, the floorplan
        check and the spare-cell check on the placed block. Each step's log is in
        ``build/ci``. Its last line gives the steps passed and failed. On a clean clone of
-       4fa80f1 with an empty HOME it ended "9 passed, 0 failed" after 665 s. The two mutant
+       4fa80f1 with an empty HOME it ended "9 passed, 0 failed" after 665 s, and after 685 s on
+       598b046 (.ci/run, release 1.5). The two mutant
        sets (``revision2-mutants``, ``gate-mutants``) are steps of ``make signoff``.
    * - ``make bench``, ``make bench-sim``
      - every bench run, in Verilator and in the four-state simulator (about a minute to
