@@ -325,7 +325,7 @@ Open and unchecked
 
 * Sign-off's mean clock arrival at the port registers at FF is 182.0 ps, 6.1 ps over the
   published 175.9 ps, where the flow's mean over all registers reads 179.6 ps. The project
-  step holds the flow's figure, as the plan asks, and sign-off's ``clocks`` check passed
+  step holds the flow's figure, as review row G2 sets, and sign-off's ``clocks`` check passed
   (port skew 28.3 ps). Sign-off read 1.3 to 1.5 ps later than the flow on r27 and 2.4 to 2.8 ps
   later on r30; this offset is not modelled by the trim.
 * Hold at FF is +8.8 ps, the lowest of the releases. A chip must keep its own margin at the
