@@ -17,7 +17,11 @@ BLOCK_BEATS = 16
 VERTEX_BLOCK_BEATS = 64
 START_EMPTY = 0x3FFF
 BANKS = 8
+BANK_ROWS = 256
+
+# vertex cache tags, 16 in the released block; each entry takes 8 rows of every bank
 VCACHE_TAGS = 16
+VCACHE_TAGS_MAX = BANK_ROWS // (VERTEX_BLOCK_BEATS // BANKS)
 
 KIND_PRIMITIVE = 0
 KIND_LINK = 1
@@ -185,8 +189,17 @@ def conflict_cycles(vertices):
     return max(len(bank) for bank in indices.values()) - 1
 
 
+def tag_count(text):
+    """Argument type of --tags."""
+    tags = int(text)
+    if not VCACHE_TAGS <= tags <= VCACHE_TAGS_MAX:
+        raise argparse.ArgumentTypeError("the vertex cache takes %d to %d tags, not %d"
+                                         % (VCACHE_TAGS, VCACHE_TAGS_MAX, tags))
+    return tags
+
+
 class VertexCache:
-    """Cache tags in lookup order: first in, first out over VCACHE_TAGS entries.
+    """Cache tags in lookup order: first in, first out over the entries.
 
     A miss takes the entry after the one the previous miss took. The block passes over an
     entry that is still in use, which depends on timing, so each miss also tells whether the
@@ -195,18 +208,19 @@ class VertexCache:
     or at least FREE_AFTER_MISSES misses back, given triangle setup always ready.
     """
 
-    def __init__(self):
+    def __init__(self, tags=VCACHE_TAGS):
+        self.tags = tags
         self.pointer = 0
         self.lookups = 0
         self.misses = 0
         self.flush()
 
     def flush(self):
-        self.handles = [None] * VCACHE_TAGS
-        self.last_use = [None] * VCACHE_TAGS
+        self.handles = [None] * self.tags
+        self.last_use = [None] * self.tags
 
     def new_pass(self):
-        self.last_use = [None] * VCACHE_TAGS
+        self.last_use = [None] * self.tags
 
     def lookup(self, handle, fill_error):
         """Returns (hit, exact) for one primitive."""
@@ -224,18 +238,18 @@ class VertexCache:
         self.misses += 1
         self.handles[entry] = None if fill_error else handle
         self.last_use[entry] = (self.lookups, self.misses)
-        self.pointer = (entry + 1) % VCACHE_TAGS
+        self.pointer = (entry + 1) % self.tags
         return False, exact
 
 
-def run_cache(case, results):
+def run_cache(case, results, tags=VCACHE_TAGS):
     """Fills and hits of each pass, run from a core reset in pass order.
 
     A pass with "flush" starts with a configuration copy, and its "repeat" runs its jobs that
     many times. Each pass gives (fills, hits, exact); exact is False where the fill count
     depends on timing.
     """
-    cache = VertexCache()
+    cache = VertexCache(tags)
     counts = []
     for case_pass, jobs in zip(case["passes"], results):
         if case_pass.get("flush"):
@@ -357,6 +371,8 @@ def total_counts(results):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("case", help="case in JSON; integers may be given as hex strings")
+    parser.add_argument("--tags", type=tag_count, default=VCACHE_TAGS,
+                        help="vertex cache tags, 16 to 32 (default %(default)d)")
     args = parser.parse_args()
 
     with open(args.case) as stream:
@@ -369,7 +385,7 @@ def main():
                                               counts[COUNT_CONFLICTS]))
             for transfer in transfers:
                 print("exp %0112x" % transfer)
-    for number, (fills, hits, exact) in enumerate(run_cache(case, results)):
+    for number, (fills, hits, exact) in enumerate(run_cache(case, results, args.tags)):
         print("fills %d %d hits %d%s" % (number, fills, hits, "" if exact else " (timing)"))
     totals = total_counts(results)
     print("count tiles %d primitives %d seq_errors %d list_errors %d conflicts %d" % (

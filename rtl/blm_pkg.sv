@@ -1,3 +1,7 @@
+`ifndef BLM_VCACHE_TAGS
+`define BLM_VCACHE_TAGS 16
+`endif
+
 package blm_pkg;
 
   // sizes
@@ -24,8 +28,8 @@ package blm_pkg;
   localparam int COUNTERS = 8;
   localparam int GATES = 11;
 
-  // vertex cache tag count, 16 to 32
-  localparam int VCACHE_TAGS = 16;
+  // vertex cache tag count, 16 to 32; the released block has 16, the derivative 32
+  localparam int VCACHE_TAGS = `BLM_VCACHE_TAGS;
   localparam int SLOT_BITS = $clog2(VCACHE_TAGS);
 
   // list entry kinds
