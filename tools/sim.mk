@@ -1,14 +1,12 @@
 # simulation: the testbench in Verilator and in Poppy, and the reset X check
 
 THREADS ?= 4
-BUILD ?= build
 TB_BUILD := $(BUILD)/tb
 
-# units that design.json does not list yet are found in rtl/ by module name
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# RTL_FILES, SIM_DEFINES and BENCH_FILES come from the design (designs/designs.mk); units that
+# the design file does not list yet are found in rtl/ by module name
 MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeram_256x128.sv
 CELL_MODELS := tb/cells/ICGx2_ASAP7_75t_L.sv
-BENCH_FILES := tb/blm_tb.sv
 SIM_FILES := $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
 
 # every bench run, as sign-off runs them
@@ -33,9 +31,9 @@ VERILATOR_BIN := $(TB_BUILD)/verilator/Vblm_tb
 .PHONY: bench bench-sim xcheck bench-build
 
 $(VERILATOR_BIN): $(SIM_FILES) $(BENCH_FILES)
-	@mkdir -p $(TB_BUILD)
+	@mkdir -p $(TB_BUILD)/verilator
 	verilator --binary --timing -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint \
-	  -Wno-style --timescale 1ns/1ps -y rtl --top-module blm_tb -Mdir $(TB_BUILD)/verilator \
+	  -Wno-style --timescale 1ns/1ps $(SIM_DEFINES) -y rtl --top-module blm_tb -Mdir $(TB_BUILD)/verilator \
 	  -o Vblm_tb $(SIM_FILES) $(BENCH_FILES) > $(TB_BUILD)/verilator.log 2>&1 \
 	  || { tail -40 $(TB_BUILD)/verilator.log; exit 1; }
 
@@ -43,7 +41,7 @@ bench-build: $(VERILATOR_BIN)
 
 # one log a run; the target fails unless every run ends in BENCH PASS (the simulator's own
 # closing lines start with a dash and are skipped)
-bench: bench-build
+bench: bench-build | bench-copy
 	@mkdir -p $(TB_BUILD)/runs
 	@status=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | sed 's/+/ +/g'); name=$$(echo $$run | sed 's/^+//; s/+/,/g; s/=/_/g'); \
@@ -57,12 +55,12 @@ bench: bench-build
 	    "$$(grep -m1 'BENCH FAIL' $(TB_BUILD)/runs/$$name.log | cut -c1-110)"; \
 	done; exit $$status
 
-bench-sim:
+bench-sim: | bench-copy
 	@mkdir -p $(TB_BUILD)/poppy
 	@printf '%s\n' $(SIM_FILES) $(BENCH_FILES) > $(TB_BUILD)/poppy/files.f
 	@status=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | sed 's/+/ +/g'); name=$$(echo $$run | sed 's/^+//; s/+/,/g; s/=/_/g'); \
-	  poppy sim -f $(TB_BUILD)/poppy/files.f -y rtl +libext+.sv --top blm_tb --timescale 1ns/1ps --threads 1 \
+	  poppy sim -f $(TB_BUILD)/poppy/files.f -y rtl +libext+.sv --top blm_tb --timescale 1ns/1ps $(SIM_DEFINES) --threads 1 \
 	    --build-threads $(THREADS) --seed $(POPPY_SEED) $$args $(PERIOD_ARG) \
 	    > $(TB_BUILD)/poppy/$$name.log 2>&1; \
 	  last=$$(grep -v '^- ' $(TB_BUILD)/poppy/$$name.log | tail -1); \
@@ -80,12 +78,12 @@ xcheck:
 	@mkdir -p $(TB_BUILD)/xcheck
 	@printf '%s\n' $(XCHECK_FILES) tb/blm_x_tb.sv > $(TB_BUILD)/xcheck/files.f
 	@status=0; \
-	poppy sim -f $(TB_BUILD)/xcheck/files.f -y rtl +libext+.sv --top blm_x_tb --timescale 1ns/1ps --threads 1 \
+	poppy sim -f $(TB_BUILD)/xcheck/files.f -y rtl +libext+.sv --top blm_x_tb --timescale 1ns/1ps $(SIM_DEFINES) --threads 1 \
 	  --build-threads $(THREADS) --seed 1 > $(TB_BUILD)/xcheck/four_state.log 2>&1 || status=1; \
 	tail -1 $(TB_BUILD)/xcheck/four_state.log | grep -qx 'XCHECK PASS' || status=1; \
 	echo "four-state start: $$(grep -m1 -o 'XCHECK [A-Z]*' $(TB_BUILD)/xcheck/four_state.log)"; \
 	for seed in $(XCHECK_SEEDS); do \
-	  poppy sim -f $(TB_BUILD)/xcheck/files.f -y rtl +libext+.sv --top blm_x_tb --timescale 1ns/1ps --threads 1 \
+	  poppy sim -f $(TB_BUILD)/xcheck/files.f -y rtl +libext+.sv --top blm_x_tb --timescale 1ns/1ps $(SIM_DEFINES) --threads 1 \
 	    --build-threads $(THREADS) --seed $$seed --two-state=random:$$seed \
 	    --two-state-module blm > $(TB_BUILD)/xcheck/random_$$seed.log 2>&1 || status=1; \
 	  tail -1 $(TB_BUILD)/xcheck/random_$$seed.log | grep -qx 'XCHECK PASS' || status=1; \

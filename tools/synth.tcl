@@ -1,4 +1,4 @@
-# gatesyn tools/synth.tcl KIT_TCL OUT_DIR SDC RTL_FILES..
+# SYNTH_DEFINES="NAME=VALUE .." gatesyn tools/synth.tcl KIT_TCL OUT_DIR SDC RTL_FILES..
 
 lassign $argv kit_tcl out sdc
 set rtl [lrange $argv 3 end]
@@ -31,8 +31,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# design
-read_rtl -top blm {*}$rtl
+# design, with the defines of its design file (SYNTH_DEFINES, NAME=VALUE each)
+set define_options {}
+foreach define [split [string trim [expr { [info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : "" }]]] {
+  if { $define != "" } {
+    lappend define_options -define $define
+  }
+}
+read_rtl -top blm {*}$define_options {*}$rtl
 link_design
 read_sdc -read_dir /opt/signoff $sdc
 

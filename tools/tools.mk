@@ -10,12 +10,12 @@ PNR_TOOL := laypnr
 SIM_TOOL := poppy
 SIM_RUN = $(SIM_TOOL) sim
 SIM_VERILATE = $(SIM_TOOL) verilate
-SIM_OPTIONS = --threads 1 --build-threads $(THREADS) --seed 1
+SIM_OPTIONS = --threads 1 --build-threads $(THREADS) --seed 1 $(SIM_DEFINES)
 SIM_TWO_STATE = --two-state=random:1 --two-state-module blm
 
 # equivalence
 EQUIV_TOOL := eqcheck
-EQUIV_PREPARE = python3 tools/eqcheck/prepare.py --threads $(THREADS)
+EQUIV_PREPARE = python3 tools/eqcheck/prepare.py --threads $(THREADS) $(addprefix --define ,$(RTL_DEFINES))
 EQUIV_RUN = $(EQUIV_TOOL) --config
 
 # every tool above must be on the path

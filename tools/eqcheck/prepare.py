@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Lay out an eqcheck run of a gate netlist against the RTL.
 
-python3 tools/eqcheck/prepare.py [--threads N] OUT_DIR NETLIST STAGES_DIR KIT_MK RTL_FILES..
+python3 tools/eqcheck/prepare.py [--threads N] [--define NAME=VALUE].. OUT_DIR NETLIST STAGES_DIR KIT_MK RTL_FILES..
 
 The job runs in the real path of OUT_DIR, with every input one folder below it (in/), since
 eqcheck refuses links and inputs in its working folder. The scan outputs are taken off both
@@ -39,6 +39,7 @@ def main():
     parser.add_argument("kit")
     parser.add_argument("rtl", nargs="+")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the RTL")
     arguments = parser.parse_args()
     with open(arguments.kit) as stream:
         kit = dict(line.rstrip("\n").split(" := ", 1) for line in stream if " := " in line)
@@ -64,6 +65,8 @@ def main():
                "--remove-port", SCAN_OUT, "--threads", str(arguments.threads)]
     for lib in arguments.libs:
         command += ["--lib", lib]
+    for define in arguments.define:
+        command += ["-D", define]
     subprocess.run(command + arguments.rtl, check=True)
 
     # candidate
