@@ -3,11 +3,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 THREADS ?= 4
-BUILD := build
-SIGNOFF_CONFIG := signoff/blm.toml
-# the 1,000 MHz grade, which the flow closes at and whose period is the constraints' default
-SIGNOFF_CONFIG_1000 := signoff/blm_1000.toml
 
+# DESIGN=blm (default) or blm_t32 selects the design, its build folder and its configurations
+include designs/designs.mk
 include tools/tools.mk
 include tools/sim.mk
 include flow/synth.mk
@@ -24,6 +22,8 @@ include scripts/ci/ci.mk
 .PHONY: help check-setup ci-signoff ci-signoff-850 equiv-place early early-ci signoff picture
 
 help:
+	@echo "DESIGN=blm (default, 16 tags) or DESIGN=blm_t32 (32 tags) selects the design for every target"
+	@echo ""
 	@echo "set-up"
 	@echo "  check-setup            every tool, NumPy and the ASAP7 platform"
 	@echo "  check-tools            the team's own tools alone (tools/)"
@@ -41,7 +41,6 @@ help:
 	@echo ""
 	@echo "flow"
 	@echo "  synth                  synthesis at SS"
-	@echo "  synth-other-tags       synthesis with OTHER_TAGS vertex-cache tags (32)"
 	@echo "  equiv-synth            synthesized netlist against the RTL"
 	@echo "  floorplan              outline, macros, taps, pins and grid"
 	@echo "  flow-ci                the flow through global placement (ci)"
@@ -51,8 +50,8 @@ help:
 	@echo "  route                  global and detailed routing"
 	@echo "  final                  repair of the routed block and finishing"
 	@echo "  gds                    GDS of the finished block"
-	@echo "  views                  hand-off views in build/views"
-	@echo "  picture                doc/images/layout.png from build/layout/final.def"
+	@echo "  views                  hand-off views in the build folder's views/"
+	@echo "  picture                the layout picture in doc/images from the finished layout"
 	@echo ""
 	@echo "sign-off"
 	@echo "  signoff                clean build, whole sign-off and every project check"
@@ -96,10 +95,10 @@ check-setup: check-tools
 
 # sign-off checks that need only the sources: both grades' design and bench, and coverage and
 # mutants on the grade that the flow closes at
-ci-signoff:
+ci-signoff: | bench-copy
 	signoff run $(SIGNOFF_CONFIG_1000) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
-ci-signoff-850:
+ci-signoff-850: | bench-copy
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-850
 
 # constraints and taps on the placed block
@@ -115,11 +114,11 @@ equiv-place: $(BUILD)/layout/place_global.odb
 	  $(BUILD)/kit/kit.mk $(RTL_FILES)
 	cd $$(realpath $(BUILD)/equiv/place) && $(EQUIV_RUN) job.yaml
 
-# the README's picture of the finished layout
+# the README's picture of the finished layout (PICTURE, one for each design)
 # the DEF is checked in the recipe rather than named as a prerequisite, so that drawing a
 # finished run never restarts the flow on newer sources
 picture: flow/picture.tcl
 	@test -f $(BUILD)/layout/final.def || { echo "picture: no $(BUILD)/layout/final.def, make final first"; exit 1; }
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(abspath doc/images/layout.png) \
+	@mkdir -p $(dir $(PICTURE))
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(abspath $(PICTURE)) \
 	  openroad -gui -exit -no_splash -no_settings -threads $(THREADS) -log $(BUILD)/layout/picture.log flow/picture.tcl

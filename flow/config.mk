@@ -58,10 +58,8 @@ export CTS_BUF_LIST ?= BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF ?= BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE ?= 60
 export CTS_APPLY_NDR ?= half
-# mean insertion delay at the registers that the integration notes publish, which the routed
-# block's clock trunk is trimmed toward
-export CLOCK_MEAN_SS_PS = 285.1
-export CLOCK_MEAN_FF_PS = 175.9
+# the routed block's clock trunk is trimmed toward the mean insertion delay that the integration
+# notes publish (CLOCK_MEAN_SS_PS and CLOCK_MEAN_FF_PS, from designs/designs.mk)
 
 # scan
 export SCAN_CHAINS = 32

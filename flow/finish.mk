@@ -70,15 +70,14 @@ $(VIEWS)/blm_%.lib $(VIEWS)/blm_%.spef: $(LAYOUT)/final.odb flow/views.tcl $(VIE
 # every step runs and is reported, and the target fails if any failed
 # SIGNOFF_ARGS=--record writes each grade's figures into runs/signoff.csv; the second run starts
 # once the first has ended, so they never write it together
-# The abstract must keep the pins of releases 1.3 and 1.4 (equal files): check-abstract compares
-# the LEF with them, pin by pin.
+# The abstract must keep the pins of its base (LEF_BASE: for blm releases 1.3 and 1.4, equal
+# files): check-abstract compares the LEF with it, pin by pin.
 SIGNOFF_ARGS ?=
-LEF_BASE := scripts/abstract/release-1.3.lef
 grade_signoff = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1)
-SIGNOFF_FAST := $(call grade_signoff,blm_1000)
-SIGNOFF_SLOW := $(call grade_signoff,blm)
-SIGNOFF_SLOW_LOG := $(BUILD)/signoff/blm.log
-PROJECT_STEPS = "$(MAKE) --no-print-directory report-paths PATHS_RUN=$(BUILD)/signoff/blm_1000" \
+SIGNOFF_FAST := $(call grade_signoff,$(SIGNOFF_NAME_1000))
+SIGNOFF_SLOW := $(call grade_signoff,$(SIGNOFF_NAME_850))
+SIGNOFF_SLOW_LOG := $(BUILD)/signoff/$(SIGNOFF_NAME_850).log
+PROJECT_STEPS = "$(MAKE) --no-print-directory report-paths PATHS_RUN=$(BUILD)/signoff/$(SIGNOFF_NAME_1000)" \
   "$(MAKE) --no-print-directory checks GRADE=1000" \
   "$(MAKE) --no-print-directory check-idle-power GRADE=850" \
   "$(MAKE) --no-print-directory revision2-mutants" \
@@ -89,16 +88,17 @@ PROJECT_STEPS = "$(MAKE) --no-print-directory report-paths PATHS_RUN=$(BUILD)/si
   "$(MAKE) --no-print-directory rc-fit RC_DATABASE=$(LAYOUT)/final.odb" \
   "$(MAKE) --no-print-directory rc-check RC_DATABASE=$(LAYOUT)/final.odb"
 # the power tables read each grade's sign-off run
-POWER_STEPS = "$(MAKE) --no-print-directory power-table GRADE=1000 POWER_RUN=$(BUILD)/signoff/blm_1000" \
-  "$(MAKE) --no-print-directory power-table GRADE=850 POWER_RUN=$(BUILD)/signoff/blm"
+POWER_STEPS = "$(MAKE) --no-print-directory power-table GRADE=1000 POWER_RUN=$(BUILD)/signoff/$(SIGNOFF_NAME_1000)" \
+  "$(MAKE) --no-print-directory power-table GRADE=850 POWER_RUN=$(BUILD)/signoff/$(SIGNOFF_NAME_850)"
 
 .PHONY: signoff
 
 signoff:
 	@test -n "$(BUILD)" || { echo "signoff: BUILD is empty"; exit 1; }
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT) $(VIEWS) $(CHECKS_BUILD) $(RC) $(BUILD)/signoff $(BUILD)/power
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT) $(VIEWS) $(CHECKS_BUILD) $(RC) $(BUILD)/signoff $(BUILD)/power \
+	  $(BUILD)/tb $(BUILD)/tests $(BUILD)/mutants
 	@failed=0; total=1; \
-	if $(MAKE) --no-print-directory floorplan && $(MAKE) --no-print-directory place cts route gds views; then \
+	if $(MAKE) --no-print-directory floorplan && $(MAKE) --no-print-directory place cts route gds views bench-copy; then \
 	  echo "signoff: $(SIGNOFF_FAST)"; \
 	  $(SIGNOFF_FAST) || { failed=1; echo "signoff: failed: $(SIGNOFF_FAST)"; }; \
 	  echo "signoff: $(SIGNOFF_SLOW), beside the checks below (log $(SIGNOFF_SLOW_LOG))"; \

@@ -17,8 +17,9 @@ export PLATFORM_SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export SET_RC_TCL := $(abspath flow/rc/set_rc.tcl)
 export TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_L
 
+export PIN_TABLE := $(abspath $(PIN_TABLE))
 FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
-  flow/tapcell.tcl flow/pins.tcl flow/pins.csv flow/pdn.tcl flow/check_layout.tcl flow/check_grid.tcl
+  flow/tapcell.tcl flow/pins.tcl $(PIN_TABLE) flow/pdn.tcl flow/check_layout.tcl flow/check_grid.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_ends.tcl flow/check_constraints.tcl \
   flow/check_layout.tcl flow/report.tcl
 
@@ -38,14 +39,14 @@ check-floorplan-final:
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --kit $(KIT_TCL) \
 	  --outline $(LAYOUT)/outline.json --pending tb/pending
 
-# the outline was fixed at RTL freeze (flow/outline.json); floorplan.py still derives one from
-# the netlist, for the record of the utilization that the frozen outline gives
-$(LAYOUT)/outline.json: $(NETLIST_FILE) flow/floorplan.py flow/config.mk flow/outline.json
+# each design's outline was fixed from its first netlist (OUTLINE_FILE); floorplan.py still
+# derives one from the netlist, for the record of the utilization that the frozen outline gives
+$(LAYOUT)/outline.json: $(NETLIST_FILE) flow/floorplan.py flow/config.mk $(OUTLINE_FILE)
 	@mkdir -p $(LAYOUT)
 	python3 flow/floorplan.py --netlist $(NETLIST) --kit $(KIT_TCL) --utilization $(START_UTILIZATION) \
-	  --frozen flow/outline.json --out $(LAYOUT)
-	cmp -s $(LAYOUT)/power_sources.toml signoff/power_sources.toml \
-	  || { echo "signoff/power_sources.toml differs from the outline's bumps: regenerate it"; exit 1; }
+	  --frozen $(OUTLINE_FILE) --out $(LAYOUT)
+	cmp -s $(LAYOUT)/power_sources.toml $(BUMP_FILE) \
+	  || { echo "$(BUMP_FILE) differs from the outline's bumps: regenerate it"; exit 1; }
 
 # the DEF and netlist of a stage are written with its database
 $(LAYOUT)/%.def $(LAYOUT)/%.v: $(LAYOUT)/%.odb ;

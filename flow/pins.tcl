@@ -1,7 +1,7 @@
-# every signal pin at its place in the pin table, fixed, so that each release keeps the
-# abstract of release 1.1 (flow/pin_table.py wrote the table from that layout)
+# every signal pin at its place in the pin table (PIN_TABLE), fixed, so that each release keeps
+# its design's abstract: blm's table was written from release 1.1's layout, the derivative's from blm's
 set block [ord::get_db_block]
-set table [open $::env(FLOW_DIR)/pins.csv r]
+set table [open $::env(PIN_TABLE) r]
 set placed 0
 foreach line [split [read $table] "\n"] {
   if { $line == "" || [string match "#*" $line] || [string match "port,*" $line] } {

@@ -23,9 +23,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
     parser.add_argument("--kit", default="build/kit")
+    parser.add_argument("--design-file", default="design.json", help="design file that lists the macros")
     options = parser.parse_args()
     try:
-        groups, areas = classify(read_instances(options.design), options.kit)
+        groups, areas = classify(read_instances(options.design), options.kit, options.design_file)
         hold_list = set(pathlib.Path(options.kit, "cells", "hold.txt").read_text().split())
         if not hold_list:
             raise CheckError(f"{options.kit}/cells/hold.txt lists no cell")

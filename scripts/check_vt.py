@@ -63,11 +63,11 @@ def read_instances(path):
     return found
 
 
-def classify(instances, kit):
+def classify(instances, kit, design_file="design.json"):
     """Split instances into standard cells, macros and physical-only cells; fail on unknown cells."""
     with open(pathlib.Path(kit) / "cells" / "area.tsv") as stream:
         areas = {name: float(area) for name, area in (line.split() for line in stream if line.strip())}
-    with open("design.json") as stream:
+    with open(design_file) as stream:
         macros = set(json.load(stream)["macros"])
     groups = {"standard": [], "macro": [], "physical": []}
     unknown = collections.Counter()
@@ -93,9 +93,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
     parser.add_argument("--kit", default="build/kit")
+    parser.add_argument("--design-file", default="design.json", help="design file that lists the macros")
     options = parser.parse_args()
     try:
-        groups, _ = classify(read_instances(options.design), options.kit)
+        groups, _ = classify(read_instances(options.design), options.kit, options.design_file)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print("FIGURE slvt_share_percent unknown")
         print(f"FAIL slvt_share: {error}")

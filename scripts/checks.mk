@@ -1,7 +1,6 @@
 # the project's own checks of a netlist and its database, beside sign-off
 
 THREADS ?= 4
-BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 ifndef SIM_RUN
 include tools/tools.mk
@@ -14,15 +13,15 @@ CHECK_SDC ?= constraints/blm_func.sdc
 CHECK_CHAINS ?= $(BUILD)/layout/scan_chains.txt
 CHECK_KIT ?= $(BUILD)/kit
 CHECK_PACKAGE ?= rtl/blm_pkg.sv
-CHECK_BENCH ?= tb/blm_tb.sv
+CHECK_BENCH ?= $(BENCH_FILES)
 CHECKS_BUILD := $(BUILD)/checks
 
 # speed grade: checks that depend on the period take it from the grade's design file
 GRADE ?= 1000
-GRADE_DESIGN_1000 := designs/blm_1000.json
-GRADE_DESIGN_850 := design.json
-GRADE_CONFIG_1000 := signoff/blm_1000.toml
-GRADE_CONFIG_850 := signoff/blm.toml
+GRADE_DESIGN_1000 := $(DESIGN_FILE_1000)
+GRADE_DESIGN_850 := $(DESIGN_FILE_850)
+GRADE_CONFIG_1000 := $(SIGNOFF_CONFIG_1000)
+GRADE_CONFIG_850 := $(SIGNOFF_CONFIG)
 DESIGN_FILE ?= $(GRADE_DESIGN_$(GRADE))
 GRADE_CONFIG ?= $(GRADE_CONFIG_$(GRADE))
 ifeq ($(DESIGN_FILE),)
@@ -38,7 +37,7 @@ CELL_MODELS := $(CHECKS_BUILD)/cells/asap7_cells.v
 CLOCK_GATE_MODEL := tb/cells/ICGx2_ASAP7_75t_L.sv
 MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeram_256x128.sv
 
-.PHONY: checks check-scan check-vt check-hold-area check-idle-power check-merge-latency \
+.PHONY: check-tags checks check-scan check-vt check-hold-area check-idle-power check-merge-latency \
   check-merge-latency-negative check-spares check-spares-placed check-insertion
 
 # every check runs, and the target fails if any of them does
@@ -57,20 +56,26 @@ check-scan: $(CELL_MODELS)
 	  --simulator "$(SIM_RUN) $(SIM_OPTIONS)" --build $(CHECKS_BUILD)/scan
 
 check-vt:
-	python3 scripts/check_vt.py $(CHECK_NETLIST) --kit $(CHECK_KIT)
+	python3 scripts/check_vt.py $(CHECK_NETLIST) --kit $(CHECK_KIT) --design-file $(DESIGN_FILE_RTL)
 
 check-hold-area:
-	python3 scripts/check_hold_area.py $(CHECK_DATABASE) --kit $(CHECK_KIT)
+	python3 scripts/check_hold_area.py $(CHECK_DATABASE) --kit $(CHECK_KIT) --design-file $(DESIGN_FILE_RTL)
 
 IDLE_BUILD ?= $(CHECKS_BUILD)/idle_power/$(basename $(notdir $(DESIGN_FILE)))
 
-check-idle-power: $(CELL_MODELS)
+check-idle-power: $(CELL_MODELS) | bench-copy
 	python3 scripts/idle_power/check_idle_power.py --netlist $(CHECK_NETLIST) --database $(CHECK_DATABASE) \
 	  --spef "$(CHECK_SPEF)" --sdc $(CHECK_SDC) --design-file $(DESIGN_FILE) --kit-tcl $(CHECK_KIT)/kit.tcl \
 	  --sources $(CHECK_PACKAGE) $(CELL_MODELS) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) \
 	  --wrapper scripts/idle_power/power_tb.sv --power-tcl scripts/idle_power/power.tcl \
 	  --simulator "$(SIM_RUN) $(SIM_OPTIONS)" --traced-simulator "$(SIM_RUN) $(SIM_OPTIONS) $(SIM_TWO_STATE)" \
 	  --threads $(THREADS) --build $(IDLE_BUILD)
+
+# tag entries of the design's netlist, counted by their handle flip-flops
+TAGS_NETLIST ?= $(BUILD)/layout/place_global.v
+
+check-tags:
+	python3 scripts/check_tags.py $(TAGS_NETLIST) --tags $(VCACHE_TAGS)
 
 # mean insertion delay of clk_core in a flow log against the integration notes
 INSERTION_LOG ?= $(BUILD)/layout/final.log
@@ -89,7 +94,7 @@ MERGE_ADDED := $(MERGE_BUILD)/added_stages
 define merge_latency_build
 	@mkdir -p $(@D)
 	verilator --binary --timing --assert -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint \
-	  -Wno-style --timescale 1ns/1ps --top-module blm_merge_latency_tb -Mdir $(@D) -o Vbench \
+	  -Wno-style --timescale 1ns/1ps $(SIM_DEFINES) --top-module blm_merge_latency_tb -Mdir $(@D) -o Vbench \
 	  $^ > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 endef
 
@@ -167,7 +172,7 @@ check-spares-placed: $(BUILD)/layout/place_detailed.odb
 
 # worst paths of a sign-off run by mode and corner, and the worst register-to-register paths of
 # clk_core, timed again on that run's parasitics
-PATHS_RUN ?= $(BUILD)/signoff/blm
+PATHS_RUN ?= $(BUILD)/signoff/$(SIGNOFF_NAME_850)
 PATHS_BUILD := $(CHECKS_BUILD)/paths
 
 .PHONY: report-paths path-classes

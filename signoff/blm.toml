@@ -2,6 +2,9 @@
 include = ["signoff/blm.limits.toml", "signoff/power_sources.toml", "signoff/blm_common.toml"]
 design = "design.json"
 
+[vars]
+build = "build"
+
 # the constraints' core period, in ps (their default is the 1,000 MHz grade's 1000)
 [[mode]]
 name = "func"

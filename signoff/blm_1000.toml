@@ -2,6 +2,9 @@
 include = ["signoff/blm_1000.limits.toml", "signoff/power_sources.toml", "signoff/blm_common.toml"]
 design = "designs/blm_1000.json"
 
+[vars]
+build = "build"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/blm_func.sdc"]

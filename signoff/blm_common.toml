@@ -1,8 +1,8 @@
 # the settings that both speed grades share: files, power window, macros, inserted scan,
-# allowed constants and crossings; each grade's configuration adds its limits, design file and modes
+# allowed constants and crossings; each configuration adds its limits, bumps, design file, build
+# folder and modes
 
 [vars]
-build = "build"
 stage = "final"
 
 [files]
@@ -11,7 +11,7 @@ def = "$build/layout/$stage.def"
 gds = "$build/layout/final.gds"
 
 # full-load window of the workload run; the supplies are fed at the bumps that the outline's
-# script writes into signoff/power_sources.toml
+# script writes for each design (signoff/power_sources.toml, signoff/power_sources_t32.toml)
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold a gate netlist to the cell lists, and count its cells and area.
 
-Run from the repository root: python3 flow/cells/check.py NETLIST KIT_DIR REPORT
+Run from the repository root: python3 flow/cells/check.py NETLIST KIT_DIR REPORT [DESIGN_FILE]
 """
 
 import collections
@@ -33,9 +33,10 @@ def instances(netlist):
 
 def main():
     netlist, kit, report = sys.argv[1:4]
+    design_file = sys.argv[4] if len(sys.argv) > 4 else "design.json"
     with open(f"{kit}/cells/area.tsv") as stream:
         areas = {name: float(area) for name, area in (line.split() for line in stream)}
-    with open("design.json") as stream:
+    with open(design_file) as stream:
         macros = set(json.load(stream)["macros"])
     allowed = read_cells(kit, "synth_cells") | read_cells(kit, "clock")
     reset_cells = read_cells(kit, "reset_sync")

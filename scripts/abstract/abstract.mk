@@ -1,6 +1,5 @@
 # the block's timing view against flat timing of its ports, per interface, at SS and FF
 
-BUILD ?= build
 ABSTRACT_VIEWS ?= $(BUILD)/views
 ABSTRACT_KIT ?= $(BUILD)/kit/kit.tcl
 ABSTRACT_CORNERS ?= ss ff

@@ -9,7 +9,7 @@ GATE_BIN := $(GATE_BUILD)/verilator/Vgate_check
 # $(3) the build jobs
 define gate_build
 verilator --binary --timing -j $(3) --build-jobs $(3) -Wno-fatal -Wno-lint \
-  -Wno-style --timescale 1ns/1ps -y $(1)rtl --top-module gate_check -Mdir $(2) -o Vgate_check \
+  -Wno-style --timescale 1ns/1ps $(SIM_DEFINES) -y $(1)rtl --top-module gate_check -Mdir $(2) -o Vgate_check \
   $(subst rtl/,$(1)rtl/,$(SIM_FILES)) $(abspath $(BENCH_FILES)) $(abspath $(GATE_CHECK))
 endef
 
@@ -19,7 +19,7 @@ $(GATE_BIN): $(SIM_FILES) $(BENCH_FILES) $(GATE_CHECK)
 	  || { tail -40 $(GATE_BUILD)/verilator.log; exit 1; }
 
 # a run passes when the bench passes and every gate cycle matches
-check-gates: $(GATE_BIN)
+check-gates: $(GATE_BIN) | bench-copy
 	@mkdir -p $(GATE_BUILD)/runs
 	@status=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | sed 's/+/ +/g'); name=$$(echo $$run | sed 's/^+//; s/+/,/g; s/=/_/g'); \

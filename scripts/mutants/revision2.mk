@@ -58,7 +58,7 @@ $(REV2_MUTANT_DIR)/%.verdict:
 	if cmp -s $$file $$dir/$$file; then echo "broken: the edit changes nothing" > $@; exit 0; fi; \
 	diff $$file $$dir/$$file > $$dir/edit.diff; \
 	verilator --binary --timing -j $(REV2_MUTANT_BUILD_JOBS) --build-jobs $(REV2_MUTANT_BUILD_JOBS) \
-	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -y $$dir/rtl --top-module blm_tb \
+	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $(SIM_DEFINES) -y $$dir/rtl --top-module blm_tb \
 	  -Mdir $$dir/verilator -o Vblm_tb --output-groups $(REV2_MUTANT_BUILD_JOBS) \
 	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $(subst rtl/,$$dir/rtl/,$(SIM_FILES)) $(abspath $(BENCH_FILES)) > $$dir/verilator.log 2>&1 \

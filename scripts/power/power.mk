@@ -23,15 +23,15 @@ LOAD_BIN := $(POWER_BUILD)/trace/Vload_trace
 $(LOAD_BIN): $(SIM_FILES) $(BENCH_FILES) scripts/power/load_trace.sv
 	@mkdir -p $(POWER_BUILD)/trace
 	verilator --binary --timing --trace -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint \
-	  -Wno-style --timescale 1ns/1ps -y rtl --top-module load_trace -Mdir $(POWER_BUILD)/trace -o Vload_trace \
+	  -Wno-style --timescale 1ns/1ps $(SIM_DEFINES) -y rtl --top-module load_trace -Mdir $(POWER_BUILD)/trace -o Vload_trace \
 	  $(SIM_FILES) $(abspath $(BENCH_FILES)) scripts/power/load_trace.sv > $(POWER_BUILD)/trace/build.log 2>&1 \
 	  || { tail -20 $(POWER_BUILD)/trace/build.log; exit 1; }
 
-load-rates: $(LOAD_BIN)
+load-rates: $(LOAD_BIN) | bench-copy
 	@test -f $(LAYOUT)/final.v || { echo "load-rates: no $(LAYOUT)/final.v"; exit 1; }
 	period=$$(python3 scripts/core_period.py $(DESIGN_FILE)) || exit 1; \
 	cd $(POWER_BUILD) && $(abspath $(LOAD_BIN)) +test=workload +period_ns=$$period > workload.log 2>&1
 	python3 scripts/power/load_rates.py --trace $(POWER_BUILD)/load.vcd --log $(POWER_BUILD)/workload.log \
-	  --netlist $(LAYOUT)/final.v --entries scripts/power/entries.tsv --design-file $(DESIGN_FILE) \
+	  --netlist $(LAYOUT)/final.v --entries $(POWER_ENTRIES) --design-file $(DESIGN_FILE) \
 	  --out $(POWER_BUILD)/load_rates.tsv
 	@rm -f $(POWER_BUILD)/load.vcd

@@ -1,0 +1,17 @@
+# the derivative with 32 vertex-cache tags at 1,000 MHz: clk_core at 1.000 ns, the period that the
+# flow closes at
+include = ["signoff/blm_t32_1000.limits.toml", "signoff/power_sources_t32.toml", "signoff/blm_common.toml"]
+design = "designs/blm_t32_1000.json"
+
+[vars]
+build = "build/t32"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/blm_func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/blm_shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
