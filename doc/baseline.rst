@@ -218,3 +218,28 @@ that the change does not route held as special wiring, branches of touched nets 
 nearest pin on M2 to M4, and wiring removed only where it lies on M1 to M4. A database read
 from the spliced DEF has no global routes, so the layer RC check of such a release runs on
 its base database.
+
+Derivatives
+-----------
+
+A derivative is the block's RTL built with another parameter, beside a released block that
+stays exactly as it is. The 32-tag derivative (``blm_t32``) needs the following of its own:
+
+* design files for both speed grades that set its define (``designs/blm_t32.json`` and
+  ``designs/blm_t32_1000.json`` with ``BLM_VCACHE_TAGS=32``), since the RTL's default is the
+  released block
+* an outline frozen from its own first synthesis, derived as the released one was
+  (``flow/outline_t32.json``)
+* a pin table derived from the released one by ``flow/derive_pins.py``, which moves the pins
+  of the east and north edges out by the growth of the die and stops unless that growth is a
+  whole number of track steps on the pins' layer (``flow/pins_t32.csv``)
+* a supply-bump file, written by the floorplan script (``signoff/power_sources_t32.toml``)
+* sign-off configurations at both grades that include its own locked limits
+* a bench copy with the cases that differ at its parameter (Verification, 32-tag derivative)
+* a LEF base for ``check-abstract``, and the power scripts' table of entry widths
+
+The make variable ``DESIGN`` (``designs/designs.mk``) selects all of these and the build
+folder (``build/t32/``), so the two designs never share a stage or a file that either one
+writes. A new derivative adds its entries there. The released block's build must read the
+files that it read before and give the same netlist byte for byte, and ``make check-tags``
+shows from the placed netlist that the derivative was built with its own tag count.

@@ -13,7 +13,8 @@ rows ECO1 to ECO3 from the review of the plan for the metal-only revision of rel
 speed grade of release 1.5, where that review numbered them S1 to S4 (runs r24 to r27). The metal-only stage that rows ECO1 to ECO3 name lives at release 1.3's commit
 (1b9209e), where ``make rev2-mutants`` ran the mutants that ``make revision2-mutants`` now runs.
 The last column says what the covering test or run has shown: bench results on the frozen RTL
-(ceb838a) and its bench, layout results on run r08 unless another run is named.
+(ceb838a) and its bench, layout results on run r08 unless another run is named. The rows of the
+32-tag derivative of release 1.6 have a section of their own.
 
 .. list-table::
    :header-rows: 1
@@ -550,3 +551,95 @@ The last column says what the covering test or run has shown: bench results on t
        (``make path-classes``)
      - r24: no class fails at placement or global route, the tag lookup is worst at global
        route (+28.0 ps); the tree stage missed its margin on the configuration copy (0.0 ps)
+
+32-tag derivative
+-----------------
+
+Rows D1 to D5 of this section come from the review of the plan for the 32-tag derivative
+(``blm_t32``) of release 1.6, and row U1 records the unused bank rows of the 16-tag block. They
+are numbered apart from rows D1 to D6 of the table above and are cited with this section's
+title. The derivative's first CI run, its coverage and
+mutant runs and the released block's clean run of release 1.6 are still to come, so the last
+column gives only what has been shown so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 15 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - D1
+     - A make variable that moved only the build folder would build a 16-tag block.
+       Synthesis, equivalence and simulation take their files and defines from
+       ``design.json``, which has no tag define, so CI would pass on a 16-tag netlist proved
+       equivalent to 16-tag RTL. With the define in synthesis alone, the 10,014 um\ :sup:`2`
+       netlist would start at about 53.2% in the frozen outline of release 1.5. A new outline
+       would also rewrite the bump file that the released configurations include.
+     - high
+     - One variable, ``DESIGN`` (``blm`` by default, or ``blm_t32``), selects everything that
+       defines a design: the design file of every synthesis, equivalence, simulation and power
+       step, the build folder (``build/`` or ``build/t32/``), the outline, the pin table, the
+       bump file, the sign-off configurations with their locked limits, the LEF base of
+       ``check-abstract``, the power scripts' entry-width table and the insertion figures. The
+       16-tag build reads the files that it read before and gives the same netlist byte for
+       byte.
+     - ``make check-tags`` in CI on the derivative's placed netlist (512 handle flip-flops);
+       the released block's clean run of release 1.6, with its ``record`` check against
+       ``runs/signoff.csv``
+     - ``check-tags`` fails with the wrong count on either netlist; both runs to come
+   * - D2
+     - The planned case with every cache entry pinned cannot be built at 32 tags. At most 18
+       primitives hold pins at once (the lookup register, the 16 lookahead queue entries and
+       the unpin register), and a filling entry is pinned by the miss that took it, so a
+       victim is always found.
+     - low
+     - The case is dropped for the derivative, and the specification states that the wait is
+       reachable at 16 tags only (Bin list merger specification, 32-tag derivative). The
+       16-tag bench keeps the wait. A mutant of the victim-found term that survives in the
+       derivative is expected and is listed with this reason (Verification, Coverage and
+       mutants).
+     - the derivative's coverage and mutant runs; the 16-tag ``cache`` run
+     - to come for the derivative
+   * - D3
+     - The locked bench reads its cases from ``../tests/cases/`` beside its own folder
+       (``__FILE__``), so it cannot read a folder under ``tests/cases/``. Named directly, it
+       gives the derivative the 16-tag cases, and the derivative's ``cache`` run fails ("pass
+       2 read 1 vertex blocks, expected 2 fills").
+     - medium
+     - Make builds a byte-equal copy of the bench at ``build/t32/tb/blm_tb.sv``, beside
+       ``build/t32/tests/cases/``, which holds the cases with the derivative's own laid over
+       them. ``check-bench-copy`` compares the copy with ``tb/blm_tb.sv`` before every use.
+     - the derivative's bench run in CI; ``make check-bench-copy`` on a changed copy
+     - ``check-bench-copy`` fails on a changed copy; the bench run to come
+   * - D4
+     - The pin table holds the places of release 1.1. On the derivative's die the east pins
+       would sit 2.6 um and the north pins 2.2 um inside their edges.
+     - high
+     - ``flow/derive_pins.py`` writes ``flow/pins_t32.csv`` from ``flow/pins.csv``. The 450
+       east pins move out by 2.592 um (72 M4 track steps) and the 66 north pins by 2.160 um
+       (45 M5 track steps), and every pin keeps its edge, layer, order and place along the
+       edge.
+     - ``make check-floorplan`` on the derivative's placed block, in CI
+     - to come
+   * - D5
+     - The model fixed 16 tags, the generator's self-test asserted facts of 16 entries, and the
+       cache case was written with passes of 16 and 17 blocks.
+     - medium
+     - The model and the generator take ``--tags`` (16 to 32), and the self-test and the cache
+       case follow it. The cases that differ at 32 tags are kept in ``tests/cases/t32/``.
+     - case generation at both tag counts (``make_cases.py --check`` and ``--check --tags 32``)
+     - 16-tag cases unchanged byte for byte; at 32 tags only ``cache`` differs
+   * - U1
+     - At 16 tags the bank addresses reach rows 0 to 127 only. The upper half of every bank is
+       never addressed, so half of the 32 KB vertex data array holds nothing, and the
+       specification did not say so.
+     - medium
+     - The specification states it (Bin list merger specification, Banks and crossbar). The
+       derivative uses every row, 32 slots of eight rows, and caches 32 vertex blocks in the same macros.
+     - the derivative's ``cache`` case (32 blocks resident in pass 1, eviction at 33 blocks
+       in pass 3)
+     - the model gives 32, 0, 2, 99 and 0 fills; the bench run to come

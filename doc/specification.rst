@@ -203,11 +203,15 @@ A primitive leaves the lookahead queue for the banks only once its slot is ready
 Banks and crossbar
 ~~~~~~~~~~~~~~~~~~
 
-Vertex v of slot s is in bank ``v mod 8`` at address ``8s + v / 8``. Two reads of one vertex
-are one read. Reads of one bank at different addresses are issued in successive cycles, and
-each lost cycle is a conflict event. A fill beat writes its bank in the cycle after it
-arrives at the fill register, and a read of that bank in that cycle waits one cycle. The
-fill write data comes from one register per bit ahead of the eightfold fan-out.
+Vertex v of slot s is in bank ``v mod 8`` at address ``8s + v / 8``, so a slot takes eight
+rows of every bank. At 16 tags the slot index has four bits and the addresses reach rows 0 to
+127 only. The upper 128 rows of every bank are never addressed, and half of the 32 KB vertex
+data array holds nothing. The 32-tag derivative uses every row (see 32-tag derivative).
+
+Two reads of one vertex are one read. Reads of one bank at different addresses are issued in
+successive cycles, and each lost cycle is a conflict event. A fill beat writes its bank in the
+cycle after it arrives at the fill register, and a read of that bank in that cycle waits one
+cycle. The fill write data comes from one register per bit ahead of the eightfold fan-out.
 
 A single-port bank cannot hold its read data, so no stage after the bank read stalls. A
 primitive's first read is issued only against a credit for a free entry of the output FIFO.
@@ -613,3 +617,76 @@ five-entry 448-bit output FIFO with its bus register (about 8,500 cells) and the
 placed count after the clock tree and repair is the planned size from here on; the routed
 block of run r03 holds about 67,000 placed cells including 5,234 hold buffers. Nothing is
 padded.
+
+32-tag derivative
+-----------------
+
+The derivative ``blm_t32`` is the same RTL built with 32 vertex-cache tags. Its design files
+(``designs/blm_t32.json`` at 850 MHz and ``designs/blm_t32_1000.json`` at 1,000 MHz) set the
+define ``BLM_VCACHE_TAGS=32``, and ``rtl/blm_pkg.sv`` takes 16 without it, so the released
+block ``blm`` is built from the same files as before and gives the same netlist byte for
+byte. With 32 slots of eight rows the bank addresses cover all 256 rows of each bank, and the
+cache holds 32 vertex blocks (2,048 vertices) in the same macros. The macros, clocks,
+interfaces, port budgets, speed grades (850 MHz at 1.176 ns and 1,000 MHz at 1.000 ns), the
+32 scan chains and the spare groups are those of the released block, and the derivative aims
+at the released block's published insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``blm``
+     - ``blm_t32``
+   * - Vertex-cache tags (``VCACHE_TAGS``)
+     - 16
+     - 32
+   * - Slot index (``SLOT_BITS``)
+     - 4 bits
+     - 5 bits
+   * - Bank address
+     - 8 bits, rows 0 to 127 reached
+     - 8 bits, rows 0 to 255 reached
+   * - Vertex blocks cached
+     - 16 (1,024 vertices)
+     - 32 (2,048 vertices)
+   * - Lookahead queue entry
+     - 72 bits
+     - 73 bits
+   * - Handle flip-flops (16-bit handles)
+     - 256
+     - 512
+   * - Cells after synthesis
+     - 58,314
+     - 60,553
+   * - Standard cells after the scan swap
+     - 9,683 um\ :sup:`2`
+     - 10,014 um\ :sup:`2`
+   * - Core
+     - 235.008 x 187.920 um, 87 rows
+     - 237.600 x 190.080 um, 88 rows
+   * - Die
+     - 239.328 x 192.240 um (46,008 um\ :sup:`2`)
+     - 241.920 x 194.400 um (47,029 um\ :sup:`2`)
+   * - Starting utilization
+     - 52.5%
+     - 52.0%
+
+The lookahead queue entry carries the slot, so it grows with the slot index. The derivative's
+outline is derived like the released one, from its own first synthesis and the same
+13,483 um\ :sup:`2` of macros, at 1.25:1 and 52%, snapped to rows of 2.16 um. It is fixed in
+``flow/outline_t32.json``, and the floorplan script writes its supply bumps into
+``signoff/power_sources_t32.toml``, so the bump file of the released configurations is left
+as it is.
+
+The pins keep the edges, layers, order and places along each edge of the released block.
+The core grows by 2.592 um in width, 72 track steps of 0.036 um on M4, and by 2.160 um in
+height, 45 track steps of 0.048 um on M5. The 450 east pins therefore move out by 2.592 um
+and the 66 north pins by 2.160 um, while the west and south pins keep their coordinates.
+``flow/derive_pins.py`` writes the derivative's pin table (``flow/pins_t32.csv``) from
+``flow/pins.csv`` in this way.
+
+A lookup miss needs an entry that is neither pinned nor filling. At most 18 primitives hold
+pins at once (the lookup register, the 16 lookahead queue entries and the unpin register),
+and a filling entry is pinned by the miss that took it. With 32 entries a victim is always
+found, and a miss waits only for the fill request register or the queue. The wait with every
+entry in use can be reached at 16 tags only.

@@ -50,6 +50,7 @@ Runs
      - with ``tri_ready`` held high: 16 vertex blocks cycled from reset, a 17th block that
        replaces the first block read although that block was used last, 17 blocks cycled
        after a ``FLUSH``, and the bank conflict patterns of three indices on cached blocks
+       (32 and 33 blocks in the 32-tag derivative's case)
 
 Every run checks the counters of tiles, primitives, sequence errors, list errors and conflict
 cycles exactly, and hits plus misses against the primitives. A pass of a case may also give
@@ -97,6 +98,12 @@ runs: 100% of lines (767) and of branches (339), 30 of 30 mutants over all modul
 survives. These figures were taken on interface revision 1. Every whole sign-off run
 measures coverage and runs the mutants again on the design as it stands.
 
+The derivative's coverage and mutant runs are still to come. One survivor is expected there.
+At 32 tags a victim is always found (Bin list merger specification, 32-tag derivative), so a
+mutant of the victim-found term (``victim_found`` in ``blm_vcache_tags``) changes no output,
+and it is listed with this reason. The wait that the term controls is reachable at 16 tags,
+and the 16-tag bench keeps it.
+
 The entry clock gates were added after those runs. A mutant of their enables that opens a
 gate too often changes no output and passes the bench, and the mutant check of the sign-off
 command listed survivors of this kind in the enables. Its prover could not model the design,
@@ -143,13 +150,15 @@ scan targets (``make check-floorplan``), the layer RC fit (``make rc-check``) an
 views against flat timing of the ports (``make check-abstract``). Each was seen to fail once
 on a broken input. ``make signoff`` runs all of them on the layout that it builds. There
 ``make check-abstract`` also compares the LEF with that of release 1.3 pin by pin, and
-requires a copy with one pin moved to fail.
+requires a copy with one pin moved to fail. The derivative's LEF is compared with its own
+base, which ``DESIGN`` selects.
 
 The idle power check and the power tables judge one speed grade at a time. ``GRADE=1000``
 (the default) selects ``designs/blm_1000.json``, ``GRADE=850`` selects ``design.json``, and
-``DESIGN_FILE=`` names any other design file. The period of the first clock in that file,
-``clk_core``, is used throughout: the simulator gets it as ``+period_ns`` and the power run
-as ``CORE_PERIOD_PS`` (in ps), which the functional constraints take. The idle check reads
+``DESIGN_FILE=`` names any other design file. With ``DESIGN=blm_t32`` the two grades select
+``designs/blm_t32_1000.json`` and ``designs/blm_t32.json``. The period of the first clock in
+that file, ``clk_core``, is used throughout: the simulator gets it as ``+period_ns`` and the
+power run as ``CORE_PERIOD_PS`` (in ps), which the functional constraints take. The idle check reads
 the period back from each of its three simulations, measured over 100 clock edges at the
 block's port, and from the power tool's ``clk_core`` after the constraints are read. It fails
 if any of them differs from the design file's by more than 1%, the bound of the sign-off
@@ -277,11 +286,85 @@ by stage, with each net's length by layer in the global and the detailed route. 
 extraction of the last ``rc-check`` on the same database. The delay of a stage includes the
 wire delay from the net before it, so a late wire shows on the stage after its net.
 
+32-tag derivative
+-----------------
+
+The derivative (``blm_t32``, selected by ``DESIGN=blm_t32``) is verified with the same
+twelve runs, model and bench as the released block. The model and the case generator take
+the tag count (``--tags``, 16 to 32, where 32 is the 256 bank rows over the eight rows of an
+entry). ``python3 tests/make_cases.py --tags 32`` writes into ``tests/cases/t32/`` only the
+cases whose text differs at 32 tags, which is ``cache.case`` alone. ``--check`` compares the
+16-tag cases with the generator's output, and every one of them comes out unchanged byte for
+byte. ``--check --tags 32`` does the same for the derivative's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cache`` pass
+     - Blocks
+     - Fills at 16 tags
+     - Fills at 32 tags
+   * - 0
+     - one block for each tag, cycled from reset
+     - 16
+     - 32
+   * - 1
+     - the same blocks in another order
+     - 0
+     - 0
+   * - 2
+     - one block more, which replaces the first block read, and the first block again, which
+       replaces the second
+     - 2
+     - 2
+   * - 3
+     - one block more than the tags, cycled three times after a ``FLUSH``
+     - 51
+     - 99
+   * - 4
+     - bank conflict patterns on cached blocks
+     - 0
+     - 0
+
+Pass 1 needs all 32 blocks of pass 0 resident, which the released block cannot hold, and
+pass 3 touches 33 distinct blocks, so the derivative's cache evicts. The 16-tag case run on
+the 32-tag build fails ("pass 2 read 1 vertex blocks, expected 2 fills"), so the derivative
+needs its own case.
+
+The locked bench (``tb/blm_tb.sv``) reads its cases from ``../tests/cases/`` beside its own
+folder (it uses ``__FILE__``), so it cannot read a folder under ``tests/cases/``. For the
+derivative, make builds a byte-equal copy of the bench at ``build/t32/tb/blm_tb.sv``, beside
+``build/t32/tests/cases/``, which holds ``tests/cases/*.case`` with ``tests/cases/t32/``
+laid over them (target ``bench-copy``). ``make check-bench-copy`` compares the copy with
+``tb/blm_tb.sv`` before every use and fails if they differ, which was seen on a changed copy.
+The derivative's design files and every project step that runs the bench name the copy: the
+bench, the gate check and gate mutants, the revision-2 mutants, the load trace and the idle
+power check. The merge latency check, the four-state check and the scan shift check use
+their own testbenches, built with the derivative's define.
+
+``make check-tags`` counts the handle flip-flops of the design's netlist after global
+placement (``scripts/check_tags.py``) and requires 16 for each tag entry, 256 for ``blm``
+and 512 for the derivative. Run with the wrong count on either netlist it fails.
+
+``make ci`` runs these steps on the derivative beside those on the released block:
+
+* sign-off's lock, design and bench at 850 MHz (``signoff/blm_t32.toml``)
+* the flow through global placement, equivalence of the placed netlist and sign-off's
+  early check
+* detailed placement and the floorplan and scan check (``check-floorplan``)
+* ``check-tags``
+
+The derivative's sign-off configurations (``signoff/blm_t32.toml`` and
+``signoff/blm_t32_1000.toml``) include its locked limits (``blm_t32.limits.toml`` and
+``blm_t32_1000.limits.toml``). Its whole sign-off is still to come.
+
 Running the flow and the checks
 -------------------------------
 
 ``make help`` lists every target by group. Every target writes into ``build/``, which may
 be a link to a scratch disk, and ``THREADS`` sets the threads of every tool (default 4).
+``DESIGN=blm_t32`` selects the 32-tag derivative for every target, which then writes into
+``build/t32/`` (``designs/designs.mk`` lists what the variable selects).
 ``make picture`` is the one target that writes into the repository. It needs a finished
 layout (``make final``) and overwrites the committed picture.
 
@@ -301,8 +384,12 @@ layout (``make final``) and overwrites the committed picture.
        check and the spare-cell check on the placed block. Each step's log is in
        ``build/ci``. Its last line gives the steps passed and failed. On a clean clone of
        4fa80f1 with an empty HOME it ended "9 passed, 0 failed" after 665 s, and after 685 s on
-       598b046 (.ci/run, release 1.5). The two mutant
+       598b046 (.ci/run, release 1.5), both before the derivative's steps were added. The
+       steps of the derivative are listed under 32-tag derivative. The two mutant
        sets (``revision2-mutants``, ``gate-mutants``) are steps of ``make signoff``.
+   * - ``make check-tags``, ``make check-bench-copy``
+     - the tag entries of the placed netlist, and the derivative's bench copy against
+       ``tb/blm_tb.sv`` (``make bench-copy`` builds the copy and its cases)
    * - ``make bench``, ``make bench-sim``
      - every bench run, in Verilator and in the four-state simulator (about a minute to
        build the Verilator bench, then a few seconds)
