@@ -181,6 +181,27 @@ if { $step == "global" } {
   global_connect
   estimate_parasitics -global_routing
 
+  # Legalizing the sized cells can take a fraction of a picosecond off a hold path that the
+  # repair left at its margin (14.96 ps against 15 in a trial of the derivative). Hold is then
+  # repaired once more; a block whose hold still stands at the margin is left as it is.
+  set hold_after 1e30
+  foreach corner [lmap scene [get_scenes] { get_name $scene }] {
+    set hold_after [expr { min($hold_after, [worst_slack -min -corner $corner]) }]
+  }
+  if { $hold_after < $groute_hold_margin } {
+    utl::info FLW 981 [format "hold %.2f ps after legalization, repaired again" $hold_after]
+    set_dont_use $other_buffers
+    repair_timing -hold -hold_margin $groute_hold_margin
+    reset_dont_use
+    set_dont_use [get_lib_cells -quiet $kit(cells_dont_use_layout)]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/${step}_congestion.rpt
+    check_placement -verbose
+    global_connect
+    estimate_parasitics -global_routing
+  }
+
   # antennas; ASAP7 has no rules, so nothing is expected
   check_antennas -report_file $reports/route_global_antennas.rpt
 
