@@ -6,7 +6,8 @@ shader cores. ``make views`` builds the hand-off set from the signed-off layout 
 ``build/views``: the GDS, the LEF abstract, a Liberty timing view for each of the SS, TT and
 FF corners, the routed netlist, the SPEF of each corner and the SDC of each mode. None of
 them is committed. The views are written at 1.000 ns. Figures below come from run r30 (release
-1.5, commit 6765d03) unless another run is named.
+1.5, commit 6765d03) unless another run is named; run r34 (release 1.6) gave the same. The
+32-tag derivative has a section of its own.
 
 Outline
 -------
@@ -538,11 +539,76 @@ data changes at the same addresses, ``CONTROL.FLUSH`` empties the vertex cache.
 Software that must serve both interface revisions reads ``ID`` before it relies on
 ``first_of_tile``.
 
+32-tag derivative
+-----------------
+
+``blm_t32`` is the same block with 32 vertex-cache tags (Bin list merger specification,
+32-tag derivative). Its ports, interfaces, budgets, clocks, resets, scan and power grid are
+those of ``blm`` above, and a chip takes it as a new block with a LEF of its own.
+``make views DESIGN=blm_t32`` writes its hand-off set into ``build/t32/views``, at 1.000 ns.
+Figures from run r33 (release 1.6, commit 41e2683).
+
+The die is 241.920 x 194.400 um (47,029 um\ :sup:`2`), with the core 2.16 um inside each edge
+(237.600 x 190.080 um, 88 rows). The pins keep ``blm``'s edges, layers, order and places along
+each edge: the 203 west and 236 south pins have ``blm``'s coordinates, and the 450 east pins
+lie 2.592 um and the 66 north pins 2.160 um further out, on the new edges. The supply bumps
+keep the pitch and pad of ``blm`` on the larger die: 40 bumps of each rail, starting at
+(8.460, 9.700) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1,000 MHz
+     - 850 MHz
+   * - Setup at SS, TT, FF (functional mode)
+     - +80.2, +190.7, +243.4 ps
+     - +238.2, +366.7, +419.4 ps
+   * - Hold at SS, TT, FF
+     - +17.0, +8.2, +5.7 ps
+     - the same
+   * - Setup in shift at SS, TT, FF
+     - +5.904, +6.258, +6.449 ns
+     - the same
+   * - Standard-cell power, full load (sign-off, TT)
+     - 23.77 mW of 134.0 mW in all
+     - 20.25 mW of 114.3 mW in all
+   * - Idle share of standard-cell power (``check-idle-power``)
+     - 9.51%
+     - 9.69%
+   * - Static IR drop, worse rail
+     - 1.99%
+     - 1.70%
+
+The mean insertion delay of ``clk_core`` aims at ``blm``'s published figures (section Clocks),
+so that one clock plan of the chip serves both blocks. Two populations are measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Population
+     - SS (ps)
+     - FF (ps)
+   * - Flow (FLW-0961), held within 5 ps by ``make check-insertion``
+     - all 15,114 registers of ``clk_core``, spare flip-flops included
+     - 285.6 (268.2 to 312.1)
+     - 173.1 (160.8 to 193.5)
+   * - Sign-off ``clocks``, mean clock arrival
+     - the registers on port paths
+     - 288.6
+     - 175.4
+
+The trunk takes the flavours SL/R/L on its three levels (1, 1 and 3 buffers). The skew of
+``clk_core`` is 46.3 ps at SS (sign-off), the port skew 28.8 ps, and the clock slew at a
+register at most 41.2 ps. ``clk_ring`` reaches its 905 registers at 119.2 ps at SS and 69.6 ps at
+FF.
+
 Known limits and open items
 ---------------------------
 
-Release 1.5 passed sign-off at both grades and every project step in run r30 (release 1.4
-in run r22). The items below are known
+Release 1.6 passed sign-off for ``blm_t32`` at both grades and every project step in run
+r33, and for ``blm`` in run r34 with release 1.5's figures (run r30). The items below are known
 and not closed by a check. The open items can still be closed by later work on the block,
 and the known limits are properties of its models, views and checks that a chip must allow
 for.
@@ -567,6 +633,20 @@ run r30 (52.5%; every layer within 4.7%). What stays weak in release 1.5:
   and were not traced path by path. The skew at SS is 49.0 ps (r27: 34.7 ps).
 * The M2 and M3 capacitance of the layer table lie 4.7% from extraction on r30's block, 0.3%
   inside the limit; ``rc-check`` on each later layout decides.
+
+What is weak in the derivative ``blm_t32`` (run r33):
+
+* Hold at FF is +5.7 ps and at TT +8.2 ps, on the tile-job input ``job_data[9]`` to the skid
+  register ``u_intake.g_skid[1].held[9]``; the lowest margins of the releases, not traced
+  further.
+* Sign-off's mean clock arrival at the port registers is 288.6 ps at SS, 3.5 ps over the
+  published 285.1 ps, and 175.4 ps at FF; the flow's mean over all registers, which the
+  project step holds, is 285.6 and 173.1 ps.
+* Its scan end flops need 150 ps of slack where ``blm``'s need 250 ps, because at 250 ps
+  chains 23 to 29 ended up to 184 um from their pins. Why the registers near those pins keep
+  less slack at 32 tags was not traced.
+* The all-pinned wait of the tag lookup cannot be reached at 32 tags, so no test of the
+  derivative covers it; the 16-tag bench does.
 
 Three power measures were planned for release 1.4, and only the first, the entry clock
 gates, was made. The tree stage was set for the published insertion delay rather than for

@@ -98,11 +98,15 @@ runs: 100% of lines (767) and of branches (339), 30 of 30 mutants over all modul
 survives. These figures were taken on interface revision 1. Every whole sign-off run
 measures coverage and runs the mutants again on the design as it stands.
 
-The derivative's coverage and mutant runs are still to come. One survivor is expected there.
-At 32 tags a victim is always found (Bin list merger specification, 32-tag derivative), so a
-mutant of the victim-found term (``victim_found`` in ``blm_vcache_tags``) changes no output,
-and it is listed with this reason. The wait that the term controls is reachable at 16 tags,
-and the 16-tag bench keeps it.
+On the derivative, run r33 (sign-off at 1,000 MHz) reached 100% of lines and branches and
+caught 29 of 30 mutants over all modules (5 of them by a hang) and 19 of 20 in control logic,
+with four more proved equivalent. Its two survivors are the forced openings of the entry clock
+gates (``admitting`` inverted in ``rtl/blm.sv`` line 105 and in ``blm_core_control``), the same
+kind that release 1.5's draw leaves and that the gate mutants catch. No mutant of the
+victim-found term (``victim_found`` in ``blm_vcache_tags``) was drawn. A victim is always found
+at 32 tags (Bin list merger specification, 32-tag derivative), so the stuck-at-1 mutant of that
+term changes no output of the derivative and would survive for that reason. The wait that the
+term controls is reachable at 16 tags, and the 16-tag bench keeps it.
 
 The entry clock gates were added after those runs. A mutant of their enables that opens a
 gate too often changes no output and passes the bench, and the mutant check of the sign-off

@@ -76,8 +76,8 @@ export SCAN_END_STEP_UM = 16
 export SCAN_END_BUFFER = BUFx2_ASAP7_75t_L
 # An end flop keeps the place of the first placement, so both of its paths must keep this much
 # slack with ideal clocks. In the derivative the tag registers fill the corridor west of bank 0
-# under scan pins 21 to 29, so at 250 ps those chains ended up to 183 um from their pins (-76 ps
-# at placement); at 150 ps the tag registers qualify and every end lies nearer (+72.3 ps).
+# under scan pins 21 to 29, and at 250 ps those chains ended up to 184 um from their pins (-76 ps
+# at placement); at 150 ps they end 78 to 139 um away (+72.3 ps).
 ifeq ($(DESIGN),blm_t32)
 export SCAN_END_SLACK_PS = 150
 else

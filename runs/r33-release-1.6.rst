@@ -1,0 +1,194 @@
+Runs t23 to t25 and r33 to r38: release 1.6, the 32-tag derivative
+=================================================================
+
+Release 1.6 adds ``blm_t32``, the bin list merger with 32 vertex-cache tags, on an outline of
+its own, closed at 1.000 ns and judged at 1,000 and 850 MHz. The released 16-tag block is
+unchanged. This record gives the derivative's first synthesis and outline, its first full pass
+(t23), the two trials that closed it (t24, t25), the clean runs of both designs on the release
+commit (r33 for ``blm_t32``, r34 for ``blm``) and the release runs of the four configurations
+(r35 to r38). ``DESIGN=blm_t32`` selects the derivative in every make target.
+
+First synthesis and outline
+---------------------------
+
+Synthesis with the release's settings (high effort, 1.000 ns, 4 threads) and
+``BLM_VCACHE_TAGS=32``, on the commits of e364ee5:
+
+::
+
+  Note: [FLOW-040] 60553 cells, 15827 of them registers, area 22071.0; the clock of 1000 ps is met with 3 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+  Note: [FLOW-046] the latest path runs from u_tags.pin[121]$_DFFE_PP_/QN to u_tags.first[31]$_DFFE_PP_/D
+  floorplan.py: 60553 cells (15827 flops, 15807 to scan), 10014 um2 of cells and 13483 um2 of macros
+  floorplan.py: core 237.600 x 190.080 um (two_rows), start utilization 52.0%, 40 + 40 bumps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Cells after the scan swap
+     - Core
+     - Die
+   * - ``blm`` (release 1.5)
+     - 58,314
+     - 15,404
+     - 9,683 um\ :sup:`2`
+     - 235.008 x 187.920 um, 87 rows
+     - 46,008 um\ :sup:`2`
+   * - ``blm_t32``
+     - 60,553
+     - 15,827
+     - 10,014 um\ :sup:`2`
+     - 237.600 x 190.080 um, 88 rows
+     - 47,029 um\ :sup:`2`
+
+The plan expected about 61,200 cells and 10,050 um\ :sup:`2`; the derivative has 2,239 cells,
+423 registers and 331 um\ :sup:`2` more than the released netlist. The outline is frozen from
+this netlist in ``flow/outline_t32.json`` (52.03% starting utilization, 1.25:1), well inside the
+locked die ceiling of 47,420 um\ :sup:`2`. Its equivalence with the 32-tag RTL is proved
+(``equiv-synth``), and ``make check-tags`` counts 512 handle flip-flops. Without the define the
+netlist is byte-equal to release 1.5's.
+
+``flow/derive_pins.py`` wrote ``flow/pins_t32.csv``: 450 east pins moved out by 2.592 um (72 M4
+steps), 66 north pins by 2.160 um (45 M5 steps), 203 west and 236 south pins kept. The
+macro places follow from the outline by the same script as before: the bank columns sit 2.59 um
+further east and 2.16 um higher in the north row, the stream buffers 1.30 um east.
+
+First full pass (t23)
+---------------------
+
+The derivative went to GDS with the released flow unchanged (4 threads for synthesis, 8 for
+the layout), and ``signoff run`` judged it at both grades (-j 4 each, side by side). Stage
+lines at 1,000 MHz (setup/hold in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - t23 (first pass)
+     - t24 (scan end slack)
+     - t25 (hold at global route)
+   * - placement (25/-20)
+     - -76.0/-5.1 missed
+     - +72.3/-5.4 met
+     - +72.3/-5.4 met
+   * - tree (20/15)
+     - -117.2/+15.0 missed
+     - +54.7/+15.0 met
+     - +54.7/+15.0 met
+   * - global route (10/15)
+     - -102.1/+15.0 missed
+     - +61.9/+14.96 missed
+     - +61.9/+15.0 met
+   * - routed (0/0)
+     - -74.9/+12.1 missed
+     - +65.8/+7.0 met
+     - +65.8/+6.5 met
+   * - finished (0/0)
+     - -76.0/+12.1 missed
+     - +65.1/+7.0 met
+     - +65.2/+6.3 met
+
+t23's sign-off (both grades side by side at -j 4, beside the trials): at 850 MHz "SIGNOFF FAIL
+blm_t32 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt,
+levels, faults", where the record check failed only because ``runs/signoff.csv`` had no row for
+``blm_t32`` yet (setup +50.7 ps, hold +11.8 ps at FF, standard-cell power 20.43 mW). At 1,000 MHz
+the slack check failed as the flow foretold ("44 of 45 items passed"), every check before and
+after it passed as far as it got (electrical, parasitics, power, routing, IR drop, corners, grid,
+LVS), and the run was then ended by the kernel's out-of-memory killer at about 00:07 UTC, with
+CI and the clean runs r33 and r34 beside it, before its verdict.
+
+Path classes
+------------
+
+Worst setup slack at SS by class (``make path-classes``), at placement and global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - t23 placement
+     - t24 placement
+     - t25 global route
+   * - scan input
+     - -76.0 (4 failing)
+     - over +150
+     - over +150
+   * - scan output
+     - -37.5 (4 failing)
+     - +72.3
+     - +63.7
+   * - triangle-setup inputs
+     - +29.4
+     - +79.7
+     - +70.6
+   * - tag lookup
+     - +114.6
+     - +97.0
+     - +89.8
+   * - SRAM read
+     - +79.2
+     - +101.4
+     - +92.8
+   * - AXI inputs
+     - +94.5
+     - +136.6
+     - +65.0
+   * - other registers
+     - +77.7
+     - +103.8
+     - +131.6
+
+The tag lookup (32 handle compares, the 32-way hit OR, the round-robin victim over 32 entries
+and the update that the next lookup sees, in one cycle) is the latest path of synthesis's
+estimate, 3 ps to spare, but the layout gives it +97.0 ps at placement and +89.8 ps at global
+route, against +100.5 ps at placement at 16 tags (r30). It is neither worst nor failing at any
+stage, so its logic and the placement of its registers are unchanged. The only failing classes
+were the scan ports.
+
+Scan chain ends (t24)
+---------------------
+
+Cause. The path report of t23's worst endpoint:
+
+::
+
+  Startpoint: scan_in[19] (input port clocked by clk_core)
+  Endpoint: g_level[4].u_decoder.g_landing[0].data[104]$_DFFE_PP_
+       1    1.5   12.4   24.5  350.9 v scan_end_in_19_392/Y (BUFx2_ASAP7_75t_L)
+       ...  (29 repeaters)
+                             -76.0   slack (VIOLATED)
+
+Each scan pin takes the nearest flip-flop of its clock whose D and QN paths keep
+``SCAN_END_SLACK_PS`` (250 ps) with ideal clocks, since that end flop keeps its place from the
+first placement. Scan pins 21 to 29 stand on the north edge just west of bank 0, over the
+corridor between the stream buffers and the banks. At 32 tags the tag registers fill the top of
+that corridor (52 tag flip-flops within 40 um of scan pin 29 after global placement), and the
+flops that qualified lay further away: chains 23 to 29 ended 181 to 184 um from their pins
+(about 117 um in r30), and the pieces took 781 repeaters (506 in r30). The pins' 64 ends
+together lay 7,932 um from their pins (5,470 um in r30).
+
+Fix (0eac1f6). The derivative's end flops need 150 ps. The flops chosen for pins 21 to 29 are
+then landing registers of levels 0 and 2 and the crossbar's fill slot register, 78 to 139 um
+from their pins, 5,962 um for all 64 ends, with 478 repeaters, and placement is +72.3 ps. Why
+these registers kept less than 250 ps at 32 tags was not traced. ``blm`` keeps 250 ps, so its
+flow is unchanged.
+
+Hold at global route (t25)
+--------------------------
+
+Cause. After the hold repair to its 15 ps margin, the global-route stage sizes the cells of the
+output paths and legalizes them, which left one path of t24 at 14.96 ps (stage missed).
+
+Fix (1c40260). When the worst hold of any corner is under the margin after legalization, the
+stage repairs hold once more and legalizes again. In t25: "hold 14.99 ps after legalization,
+repaired again", stage met. On release 1.5's tree (r30's ``cts.odb``) the step does not run and
+the global-route DEF is byte-equal to r30's, so ``blm`` is unchanged.
+
+On t25 every project check that needs no sign-off run passed (``check-floorplan``,
+``check-floorplan-final``, ``check-scan``, ``check-vt`` 2.32%, ``check-hold-area`` 3.20%,
+``check-idle-power`` 9.51% at 1,000 MHz, ``check-merge-latency``, ``check-spares``,
+``check-insertion`` 285.6/173.1 ps), and sign-off at 1,000 MHz passed every check it had reached
+(slack 45 of 45, electrical, parasitics, corners, macros, equivalence, LVS, bench, coverage)
+before it was stopped to free the cores for r33 and r34.
