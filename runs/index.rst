@@ -474,3 +474,65 @@ the paths, the diagnosis and what followed.
      - 0
      - 58,298 synthesized
      - 10,913
+   * - first synthesis of ``blm_t32`` (record r33)
+     - e364ee5's content, ``BLM_VCACHE_TAGS=32``
+     - synthesis, outline frozen (core 237.600 x 190.080 um, 52.03%)
+     - +3 (estimate)
+     - 0 (estimate)
+     - not run
+     - not run
+     - not run
+     - 60,553
+     - 10,014 after the scan swap
+   * - t23 first pass of ``blm_t32``
+     - e364ee5's content
+     - GDS; sign-off at 1,000 MHz failed slack (44 of 45), then ended by the out-of-memory killer before its verdict, at 850 MHz FAIL (record only: no row yet)
+     - -76.0 (flow, scan ends)
+     - not read
+     - +12.1 at FF (flow)
+     - 0
+     - not read
+     - 60,553 synthesized
+     - not read
+   * - t24, t25 trials of ``blm_t32``
+     - 0eac1f6 (scan end slack), 1c40260 (hold at global route)
+     - finished block; project checks on t25, sign-off at 1,000 MHz on t25 stopped after slack
+       (45 of 45) and the checks before it
+     - +65.2 (flow)
+     - 0
+     - +6.3 at FF (flow)
+     - 0
+     - 0 (router)
+     - 60,553 synthesized
+     - 11,244
+   * - r33 release 1.6, ``blm_t32``, clean ``make signoff --record``
+     - 41e2683
+     - SIGNOFF PASS at 1,000 MHz (28) and 850 MHz (28); 1 of 14 project steps failed (``rc-check``, one arrival +7.45%)
+     - +80.2 at 1,000 MHz, +238.2 at 850 MHz (sign-off)
+     - 0
+     - +5.7 at FF
+     - 0
+     - 0
+     - 60,537 synthesized
+     - 11,244
+   * - r34 release 1.6, ``blm``, clean ``make signoff``
+     - 41e2683
+     - SIGNOFF PASS at 1,000 MHz (29, record included) and 850 MHz (29); 0 of 14 project steps failed
+     - +73.6 and +249.6 (sign-off), as r30
+     - 0
+     - +8.8 at FF
+     - 0
+     - 0
+     - 58,298 synthesized
+     - 10,913
+   * - r35 to r38 release runs of 1.6
+     - 41e2683, records of 545e40f (r35, r36) and 41e2683 (r37, r38)
+     - sign-off ``--release`` of ``blm_t32_1000`` (r35), ``blm_t32`` (r36) on r33's build and
+       ``blm_1000`` (r37), ``blm`` (r38) on r34's build: RELVERDICTS
+     - as r33 and r34
+     - 0
+     - +5.7 and +8.8 at FF
+     - 0
+     - 0
+     - as r33 and r34
+     - as r33 and r34

@@ -192,3 +192,141 @@ On t25 every project check that needs no sign-off run passed (``check-floorplan`
 ``check-insertion`` 285.6/173.1 ps), and sign-off at 1,000 MHz passed every check it had reached
 (slack 45 of 45, electrical, parasitics, corners, macros, equivalence, LVS, bench, coverage)
 before it was stopped to free the cores for r33 and r34.
+
+Clean runs r33 and r34
+----------------------
+
+Both are ``make signoff THREADS=8`` on fresh clones of 41e2683, each with an empty build
+folder (a link to an empty folder under /var/cache), an empty HOME and the locked limits beside
+the clone, side by side from 23:32 UTC (r33 with ``DESIGN=blm_t32 SIGNOFF_ARGS=--record``, to
+02:25; r34 to 02:23; CI and two sign-off runs of t23 and t25 ran beside them for the first hour).
+
+::
+
+  r33: SIGNOFF PASS blm_t32_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  r33: SIGNOFF PASS blm_t32: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  r33: signoff: 1 of 14 steps failed                       (rc-check)
+  r34: SIGNOFF PASS blm_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  r34: SIGNOFF PASS blm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  r34: signoff: 0 of 14 steps failed
+
+r33 built the same layout as t25 (every stage line equal). r34's sign-off figures are equal to
+r30's, and its record check against ``runs/signoff.csv`` (r30's rows) passed at both grades, so
+``blm``'s layout did not move.
+
+r33's project steps: ``check-scan`` (32 chains), ``check-vt`` 2.32%, ``check-hold-area``
+3.20%, ``check-idle-power`` 9.51% (1,000 MHz) and 9.69% (850 MHz), ``check-merge-latency`` 5
+cycles (the copy with added stages fails), ``check-spares`` (reach 18.9 um),
+``check-insertion`` 285.6/173.1 ps, ``revision2-mutants`` 44 of 44 and ``gate-mutants`` 13 of
+13 on the bench copy, ``check-floorplan`` and ``check-floorplan-final`` 17 of 17,
+``check-abstract`` (LEF equal to its base, both negative runs failing), ``report-paths``,
+``rc-fit`` and both power tables passed. ``rc-check`` failed:
+
+::
+
+  M3         136552    0.03244    0.03227   +0.5%   0.15712   0.16129   -2.6%  ok
+  endpoints 200, mean difference +0.32 %, largest +7.45 %, over 5 %: 1
+     +7.45 %      647.3 ->     695.5  tri_data[429]
+  MISS: 1 arrivals differ from extraction by more than 5 %
+
+``make rc-trace RC_TRACE_ENDPOINTS="tri_data[429]"`` on r33's block: the head register
+``u_assembly.head[429]`` (SDFHx1) drives its output net through 51 um of detailed route, 39 um
+of it on M7 where the global route had 12 um, at 16.8 fF against 12.4 fF estimated, and its QN
+arc reads +29.5 ps; the path's other cells add 12 ps. The global-route stage sizes every
+combinational cell on an output path to a 60 ps slew but skips registers, so this x1 flip-flop
+kept its size. No fix was tried: it would change the flow for ``blm`` too or need a condition
+of its own, and a further clean run of the derivative did not fit the release's time. The item
+stands in ``tb/pending`` under the derivative's name. Every layer of the table is within 2.6%
+on this block.
+
+Figures
+-------
+
+Sign-off of r33 (``blm_t32``) and r34 (``blm``, equal to release 1.5's r30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``blm_t32`` 1,000 MHz
+     - ``blm_t32`` 850 MHz
+     - ``blm`` 1,000 MHz
+     - ``blm`` 850 MHz
+   * - Setup SS/TT/FF, functional (ps)
+     - +80.2/+190.7/+243.4
+     - +238.2/+366.7/+419.4
+     - +73.6/+185.5/+244.5
+     - +249.6/+361.5/+420.5
+   * - Hold SS/TT/FF, both modes (ps)
+     - +17.0/+8.2/+5.7
+     - the same
+     - +39.3/+22.6/+8.8
+     - the same
+   * - Shift setup SS/TT/FF (ns)
+     - +5.904/+6.258/+6.449
+     - the same
+     - +5.507/+5.986/+6.249
+     - the same
+   * - Standard-cell power (mW)
+     - 23.77
+     - 20.25
+     - 23.03
+     - 19.62
+   * - Idle share
+     - 9.51%
+     - 9.69%
+     - 9.93%
+     - 10.11%
+   * - Static IR drop, worse rail
+     - 1.99%
+     - 1.70%
+     - 2.12%
+     - 1.81%
+
+Further ``blm_t32`` figures (r33): worst hold at SS and FF ``job_data[9]`` to
+``u_intake.g_skid[1].held[9]``; worst setup at SS ``tri_ready`` to ``u_assembly.head[246]``;
+skew 46.3 ps (sign-off), port skew 28.8 ps, clock slew 41.2 ps; mean insertion of
+``clk_core`` 285.6/173.1 ps over all 15,114 registers (flow) and 288.6/175.4 ps at the port
+registers (sign-off), trunk SL/R/L; the tree builder created 594 + 25 buffers (r30: 597 + 32);
+hold buffers 3.20% of the cell area; SLVT 2.32%; 60,537 cells synthesized (sign-off's count),
+75,264 placed, 11,244 um\ :sup:`2` of cells; wire 577,381 um; die 47,029 um\ :sup:`2`, 55.3%
+placed utilization; DRC 0 in the judged windows; coverage 100%; sign-off mutants 29 of 30 and
+19 of 20.
+
+Against release 1.5
+-------------------
+
+Changes beyond 2% of ``blm_t32`` at 1,000 MHz against ``blm`` (r30), with their causes:
+
+* Setup at SS +80.2 against +73.6 ps: a different netlist and placement; the worst path moved
+  from ``axi_rvalid`` to ``u_fetch.r_data`` to ``tri_ready`` to the head register.
+* Hold +17.0/+8.2/+5.7 against +39.3/+22.6/+8.8 ps: the worst hold is now a tile-job input
+  (``job_data[9]``) instead of a scan input of the configuration copy; not traced further.
+* Shift setup +7.2%: the longest shift path moved, not traced.
+* Standard-cell power +3.2% (23.77 against 23.03 mW): 423 more registers (the second 16 tag
+  entries), sequential 12.59 against 12.08 mW, clock 6.30 against 6.15 mW, close to the
+  plan's 0.5 mW.
+* IR drop 1.99 against 2.12%: 40 bumps a rail on the larger die against 36.
+* Idle share 9.51 against 9.93%: the full-load power grew more than the idle power.
+* Hold buffers 3.20 against 3.38%, SLVT 2.32 against 1.96%, skew 46.3 against 49.0 ps: a new
+  netlist and tree; not traced.
+* Cells +3.4% placed (75,264 against 72,759), cell area +3.0%, wire +2.6%, die +2.2%: the
+  larger tag array and outline.
+* Layer RC: every layer within 2.6% (r30: 4.7%), but one arrival over the limit (above).
+
+Release runs r35 to r38
+-----------------------
+
+@RELEASE_RUNS@
+
+What failed or went unchecked
+-----------------------------
+
+* ``rc-check`` of ``blm_t32`` (above); listed in ``tb/pending``.
+* t23's sign-off at 1,000 MHz ended without its verdict (out of memory), after its slack check
+  had failed as expected.
+* t25's sign-off at 1,000 MHz was stopped after the checks named above.
+* The cause of the lower end-flop slack near scan pins 21 to 29, of the lower hold margins and
+  of the shift setup change were not traced.
+* No sign-off mutant of the victim-found term was drawn, so the expected survivor was not seen.
+* CI's time on free cores was not measured; the measured 1,586 s ran beside r33 and r34.
