@@ -634,6 +634,15 @@ run r30 (52.5%; every layer within 4.7%). What stays weak in release 1.5:
 * The M2 and M3 capacitance of the layer table lie 4.7% from extraction on r30's block, 0.3%
   inside the limit; ``rc-check`` on each later layout decides.
 
+Open in the derivative ``blm_t32`` (run r33, listed in ``tb/pending``): ``rc-check`` fails on
+one of the 200 worst arrivals, ``tri_data[429]``, which reads 7.45% (48 ps) later under
+extraction than under the global-route estimate against the 5% limit. Its head register
+``u_assembly.head[429]`` is an x1 flip-flop whose output net the router laid 39 um on M7
+against 12 um in the global route (16.8 fF against 12.4 fF). The global-route stage sizes the
+cells of output paths but not their registers. Every layer of the table is within 2.6%. The
+path has +80 ps of setup at 1,000 MHz under extraction, so the item is one of the estimate's
+accuracy, not of timing.
+
 What is weak in the derivative ``blm_t32`` (run r33):
 
 * Hold at FF is +5.7 ps and at TT +8.2 ps, on the tile-job input ``job_data[9]`` to the skid
