@@ -99,6 +99,12 @@ export OUTPUT_SLEW_PS = 80
 # output ports' 80 ps, 1 of the 200 worst arrivals read 5.4% late after detailed routing; with
 # 60 ps the largest was +3.8%, with 50 ps +5.0% (trials of release 1.4's run record)
 export OUTPUT_PATH_SLEW_PS = 60
+# the derivative also gives a register a buffer beside it where its net runs further than this
+# toward an output port (run r33: tri_data[429] read 7.45% late behind an x1 register)
+ifeq ($(DESIGN),blm_t32)
+export OUTPUT_PATH_REGISTER_REACH_UM = 20
+export OUTPUT_PATH_REGISTER_BUFFER = BUFx4_ASAP7_75t_L
+endif
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -173,6 +173,52 @@ if { $step == "global" } {
   }
   utl::info FLW 996 "$resized cells on output paths sized up to $::env(OUTPUT_PATH_SLEW_PS) ps of slew"
 
+  # A register keeps its size, so where one drives a long net toward an output port, a buffer
+  # beside it takes the net (OUTPUT_PATH_REGISTER_REACH_UM, unset for blm). In the derivative's
+  # run r33 the x1 head register behind tri_data[429] drove 51 um of detailed route and read
+  # 7.45% late under extraction. Scan inputs stay on the register's own net.
+  if { [info exists ::env(OUTPUT_PATH_REGISTER_REACH_UM)] && $::env(OUTPUT_PATH_REGISTER_REACH_UM) != "" } {
+    set reach [expr { $::env(OUTPUT_PATH_REGISTER_REACH_UM) * [$block getDbUnitsPerMicron] }]
+    set buffered 0
+    set seen {}
+    foreach port [all_outputs] {
+      foreach cell [get_fanin -to $port -flat -only_cells] {
+        if { ![get_property $cell is_sequential] } {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if { $inst == "NULL" || [$inst getName] in $seen } {
+          continue
+        }
+        lappend seen [$inst getName]
+        set output [$inst findITerm QN]
+        if { $output == "NULL" || [$output getNet] == "NULL" } {
+          continue
+        }
+        set net [$output getNet]
+        lassign [$inst getLocation] x y
+        set loads {}
+        set far 0
+        foreach iterm [$net getITerms] {
+          if { [$iterm isOutputSignal] || [[$iterm getMTerm] getName] == "SI" } {
+            continue
+          }
+          lassign [[$iterm getInst] getLocation] load_x load_y
+          set far [expr { max($far, abs($load_x - $x) + abs($load_y - $y)) }]
+          lappend loads [get_pins "[get_full_name [sta::find_instance [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
+        }
+        if { $far <= $reach || $loads == {} } {
+          continue
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $::env(OUTPUT_PATH_REGISTER_BUFFER) -load_pins $loads \
+          -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] -buffer_name output_reach
+        incr buffered
+      }
+    }
+    utl::info FLW 967 "$buffered registers on output paths given a buffer beside them"
+  }
+
   # legalized cells, routes redone
   global_route -start_incremental
   detailed_placement
