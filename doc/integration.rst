@@ -640,8 +640,10 @@ extraction than under the global-route estimate against the 5% limit. Its head r
 ``u_assembly.head[429]`` is an x1 flip-flop whose output net the router laid 39 um on M7
 against 12 um in the global route (16.8 fF against 12.4 fF). The global-route stage sizes the
 cells of output paths but not their registers. Every layer of the table is within 2.6%. The
-path has +80 ps of setup at 1,000 MHz under extraction, so the item is one of the estimate's
-accuracy, not of timing.
+path has at least +80 ps of setup at 1,000 MHz under extraction, so the item is one of the estimate's
+accuracy, not of timing. A buffer beside such registers (commit 024c7f0, after the release)
+passed the check on a trial of the derivative's layout (largest arrival +3.71%); release 1.6
+does not carry it.
 
 What is weak in the derivative ``blm_t32`` (run r33):
 

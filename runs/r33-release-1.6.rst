@@ -234,10 +234,25 @@ cycles (the copy with added stages fails), ``check-spares`` (reach 18.9 um),
 of it on M7 where the global route had 12 um, at 16.8 fF against 12.4 fF estimated, and its QN
 arc reads +29.5 ps; the path's other cells add 12 ps. The global-route stage sizes every
 combinational cell on an output path to a 60 ps slew but skips registers, so this x1 flip-flop
-kept its size. No fix was tried: it would change the flow for ``blm`` too or need a condition
-of its own, and a further clean run of the derivative did not fit the release's time. The item
-stands in ``tb/pending`` under the derivative's name. Every layer of the table is within 2.6%
-on this block.
+kept its size. The item stands in ``tb/pending`` under the derivative's name. Every layer of
+the table is within 2.6% on this block.
+
+Fix after the release (024c7f0, trial t26). In the derivative, a register whose output net
+reaches more than 20 um toward an output port gets a BUFx4 beside it, which takes every load but
+scan inputs (``OUTPUT_PATH_REGISTER_REACH_UM``, unset for ``blm``). t26 ran the global-route
+stage and what follows on r33's tree: 49 registers buffered, "hold 7.41 ps after
+legalization, repaired again", stages met (routed +62.8/+6.7, finished +61.7/+6.2 ps), trunk
+SL/R/L at 285.6/173.0 ps, and ``rc-check`` passed:
+
+::
+
+  endpoints 200, mean difference +0.37 %, largest +3.71 %, over 5 %: 0
+  layer RC check passed
+
+``check-floorplan-final`` and ``check-scan`` passed on t26, and ``blm``'s global-route DEF on
+r30's tree stayed byte-equal to r30's. No sign-off run judged t26. Release 1.6 (41e2683) does
+not carry the fix, so its ``blm_t32`` keeps the failed step until a clean run of the
+derivative (and of ``blm``) is made on a commit that does.
 
 Figures
 -------
@@ -322,7 +337,8 @@ Release runs r35 to r38
 What failed or went unchecked
 -----------------------------
 
-* ``rc-check`` of ``blm_t32`` (above); listed in ``tb/pending``.
+* ``rc-check`` of ``blm_t32`` in r33 (above); listed in ``tb/pending``; the fix of 024c7f0
+  passed it on trial t26, which no sign-off run judged.
 * t23's sign-off at 1,000 MHz ended without its verdict (out of memory), after its slack check
   had failed as expected.
 * t25's sign-off at 1,000 MHz was stopped after the checks named above.
