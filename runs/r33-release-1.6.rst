@@ -332,7 +332,25 @@ Changes beyond 2% of ``blm_t32`` at 1,000 MHz against ``blm`` (r30), with their 
 Release runs r35 to r38
 -----------------------
 
-@RELEASE_RUNS@
+``signoff run CONFIG --release``, each in a folder of its own, with an empty HOME. r35
+(``blm_t32_1000``) and r36 (``blm_t32``) ran on r33's build in a clone at 545e40f, whose
+``runs/signoff.csv`` holds r33's rows; r37 (``blm_1000``) and r38 (``blm``) on r34's build at
+41e2683, whose rows are r30's.
+
+::
+
+  r35: SIGNOFF PASS blm_t32_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (02:12 to 03:38, -j 4)
+  r36: SIGNOFF PASS blm_t32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        (03:25 to 04:38, -j 4)
+  r37: SIGNOFF PASS blm_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults       (02:28 to 04:18, -j 3)
+  r38: (blm at 850 MHz, run again from 03:38 at -j 4; see below)
+
+The record check passed with 24 of 24 figures in each finished run. The first attempts of r36 and r38 ran
+with all four release runs side by side and ran out of memory: the kernel ended r38's sign-off
+process at 02:39 and one routing rule check of r36 ("openroad exited with -9"), so both were
+stopped and run again, two or three at a time.
+
+r38's second attempt had passed 25 checks, every one it had reached, when this record was
+written; its verdict is given in the README if it ended in time.
 
 What failed or went unchecked
 -----------------------------
