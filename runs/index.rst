@@ -528,8 +528,8 @@ the paths, the diagnosis and what followed.
    * - r35 to r38 release runs of 1.6
      - 41e2683, records of 545e40f (r35, r36) and 41e2683 (r37, r38)
      - sign-off ``--release`` of ``blm_t32_1000`` (r35), ``blm_t32`` (r36) on r33's build and
-       ``blm_1000`` (r37), ``blm`` (r38) on r34's build: r35, r36, r37 PASS (29 each, record
-       24 of 24); r38 running when recorded (first attempts of r36 and r38 ran out of memory)
+       ``blm_1000`` (r37), ``blm`` (r38) on r34's build: PASS (29 each, record 24 of 24);
+       the first attempts of r36 and r38 ran out of memory and were run again
      - as r33 and r34
      - 0
      - +5.7 and +8.8 at FF

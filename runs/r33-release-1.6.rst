@@ -342,15 +342,12 @@ Release runs r35 to r38
   r35: SIGNOFF PASS blm_t32_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (02:12 to 03:38, -j 4)
   r36: SIGNOFF PASS blm_t32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        (03:25 to 04:38, -j 4)
   r37: SIGNOFF PASS blm_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults       (02:28 to 04:18, -j 3)
-  r38: (blm at 850 MHz, run again from 03:38 at -j 4; see below)
+  r38: SIGNOFF PASS blm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults            (03:38 to 04:52, -j 4)
 
-The record check passed with 24 of 24 figures in each finished run. The first attempts of r36 and r38 ran
+The record check passed with 24 of 24 figures in each run. The first attempts of r36 and r38 ran
 with all four release runs side by side and ran out of memory: the kernel ended r38's sign-off
 process at 02:39 and one routing rule check of r36 ("openroad exited with -9"), so both were
 stopped and run again, two or three at a time.
-
-r38's second attempt had passed 25 checks, every one it had reached, when this record was
-written; its verdict is given in the README if it ended in time.
 
 What failed or went unchecked
 -----------------------------
