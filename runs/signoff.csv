@@ -51,20 +51,20 @@ blm_t32,bench_load_start_ns,2454.61
 blm_t32,bench_peak_prims_per_kcycle,1000
 blm_t32,bench_short_tile_prims_per_kcycle,29
 blm_t32,bench_short_tiles_per_kcycle,13
-blm_t32,cell_area_um2,11244.3
-blm_t32,cell_power_mw,20.247
+blm_t32,cell_area_um2,11249.3
+blm_t32,cell_power_mw,20.2818
 blm_t32,core_area_um2,45163
 blm_t32,die_area_um2,47029.2
 blm_t32,excepted_endpoints,1715
 blm_t32,exceptions,12
-blm_t32,hold_slack_ns,0.005692
+blm_t32,hold_slack_ns,0.005293
 blm_t32,max_delays_ns,1.176
 blm_t32,period_ns,1.176
-blm_t32,power_mw,114.267
-blm_t32,setup_slack_ns,0.238153
+blm_t32,power_mw,114.3
+blm_t32,setup_slack_ns,0.239221
 blm_t32,synth_cells,60537
 blm_t32,timed_endpoints,68058
-blm_t32,wire_length_um,577381
+blm_t32,wire_length_um,578588
 blm_t32_1000,bench_cycles,36903
 blm_t32_1000,bench_idle_end_ns,1172.3
 blm_t32_1000,bench_idle_start_ns,572.3
@@ -73,17 +73,17 @@ blm_t32_1000,bench_load_start_ns,2161.3
 blm_t32_1000,bench_peak_prims_per_kcycle,1000
 blm_t32_1000,bench_short_tile_prims_per_kcycle,29
 blm_t32_1000,bench_short_tiles_per_kcycle,13
-blm_t32_1000,cell_area_um2,11244.3
-blm_t32_1000,cell_power_mw,23.7668
+blm_t32_1000,cell_area_um2,11249.3
+blm_t32_1000,cell_power_mw,23.8078
 blm_t32_1000,core_area_um2,45163
 blm_t32_1000,die_area_um2,47029.2
 blm_t32_1000,excepted_endpoints,1715
 blm_t32_1000,exceptions,12
-blm_t32_1000,hold_slack_ns,0.005692
+blm_t32_1000,hold_slack_ns,0.005293
 blm_t32_1000,max_delays_ns,1
 blm_t32_1000,period_ns,1
-blm_t32_1000,power_mw,134.036
-blm_t32_1000,setup_slack_ns,0.080242
+blm_t32_1000,power_mw,134.075
+blm_t32_1000,setup_slack_ns,0.078355
 blm_t32_1000,synth_cells,60537
 blm_t32_1000,timed_endpoints,68058
-blm_t32_1000,wire_length_um,577381
+blm_t32_1000,wire_length_um,578588
