@@ -546,7 +546,7 @@ Software that must serve both interface revisions reads ``ID`` before it relies 
 32-tag derivative). Its ports, interfaces, budgets, clocks, resets, scan and power grid are
 those of ``blm`` above, and a chip takes it as a new block with a LEF of its own.
 ``make views DESIGN=blm_t32`` writes its hand-off set into ``build/t32/views``, at 1.000 ns.
-Figures from run r33 (release 1.6, commit 41e2683).
+Figures from run r39 (release 1.6, commit f5bc31d).
 
 The die is 241.920 x 194.400 um (47,029 um\ :sup:`2`), with the core 2.16 um inside each edge
 (237.600 x 190.080 um, 88 rows). The pins keep ``blm``'s edges, layers, order and places along
@@ -562,20 +562,20 @@ keep the pitch and pad of ``blm`` on the larger die: 40 bumps of each rail, star
      - 1,000 MHz
      - 850 MHz
    * - Setup at SS, TT, FF (functional mode)
-     - +80.2, +190.7, +243.4 ps
-     - +238.2, +366.7, +419.4 ps
+     - +78.4, +189.4, +241.7 ps
+     - +239.2, +365.4, +417.7 ps
    * - Hold at SS, TT, FF
-     - +17.0, +8.2, +5.7 ps
+     - +16.9, +8.1, +5.3 ps
      - the same
    * - Setup in shift at SS, TT, FF
-     - +5.904, +6.258, +6.449 ns
+     - +5.898, +6.254, +6.448 ns
      - the same
    * - Standard-cell power, full load (sign-off, TT)
-     - 23.77 mW of 134.0 mW in all
-     - 20.25 mW of 114.3 mW in all
+     - 23.81 mW of 134.1 mW in all
+     - 20.28 mW of 114.3 mW in all
    * - Idle share of standard-cell power (``check-idle-power``)
-     - 9.51%
-     - 9.69%
+     - 9.50%
+     - 9.67%
    * - Static IR drop, worse rail
      - 1.99%
      - 1.70%
@@ -592,23 +592,23 @@ so that one clock plan of the chip serves both blocks. Two populations are measu
      - FF (ps)
    * - Flow (FLW-0961), held within 5 ps by ``make check-insertion``
      - all 15,114 registers of ``clk_core``, spare flip-flops included
-     - 285.6 (268.2 to 312.1)
-     - 173.1 (160.8 to 193.5)
+     - 285.6 (267.4 to 312.4)
+     - 173.0 (160.3 to 193.6)
    * - Sign-off ``clocks``, mean clock arrival
      - the registers on port paths
-     - 288.6
+     - 288.7
      - 175.4
 
 The trunk takes the flavours SL/R/L on its three levels (1, 1 and 3 buffers). The skew of
-``clk_core`` is 46.3 ps at SS (sign-off), the port skew 28.8 ps, and the clock slew at a
-register at most 41.2 ps. ``clk_ring`` reaches its 905 registers at 119.2 ps at SS and 69.6 ps at
-FF.
+``clk_core`` is 48.0 ps at SS (sign-off), the port skew 29.8 ps, and the clock slew at a
+register at most 42.4 ps. ``clk_ring`` reaches its 905 registers at 119.0 ps at SS and 69.5 ps at
+FF (flow).
 
 Known limits and open items
 ---------------------------
 
 Release 1.6 passed sign-off for ``blm_t32`` at both grades and every project step in run
-r33, and for ``blm`` in run r34 with release 1.5's figures (run r30). The items below are known
+r39, and for ``blm`` in run r40 with release 1.5's figures (run r30). The items below are known
 and not closed by a check. The open items can still be closed by later work on the block,
 and the known limits are properties of its models, views and checks that a chip must allow
 for.
@@ -634,25 +634,23 @@ run r30 (52.5%; every layer within 4.7%). What stays weak in release 1.5:
 * The M2 and M3 capacitance of the layer table lie 4.7% from extraction on r30's block, 0.3%
   inside the limit; ``rc-check`` on each later layout decides.
 
-Open in the derivative ``blm_t32`` (run r33, listed in ``tb/pending``): ``rc-check`` fails on
-one of the 200 worst arrivals, ``tri_data[429]``, which reads 7.45% (48 ps) later under
-extraction than under the global-route estimate against the 5% limit. Its head register
-``u_assembly.head[429]`` is an x1 flip-flop whose output net the router laid 39 um on M7
-against 12 um in the global route (16.8 fF against 12.4 fF). The global-route stage sizes the
-cells of output paths but not their registers. Every layer of the table is within 2.6%. The
-path has at least +80 ps of setup at 1,000 MHz under extraction, so the item is one of the estimate's
-accuracy, not of timing. A buffer beside such registers (commit 024c7f0, after the release)
-passed the check on a trial of the derivative's layout (largest arrival +3.71%); release 1.6
-does not carry it.
+Closed in the derivative ``blm_t32``: the first cut of release 1.6 (41e2683, run r33) failed
+``rc-check`` on one of the 200 worst arrivals, ``tri_data[429]``, 7.45% later under extraction
+than under the global-route estimate, because its x1 head register drove a net that the router
+laid mostly on M7. The global-route stage now gives such registers (output net reaching more
+than 20 um toward an output port) a BUFx4 beside them, in the derivative only; in run r39 49
+registers took one, and the largest arrival differs by 3.71%, every layer by at most 3.8%.
 
-What is weak in the derivative ``blm_t32`` (run r33):
+What is weak in the derivative ``blm_t32`` (run r39):
 
-* Hold at FF is +5.7 ps and at TT +8.2 ps, on the tile-job input ``job_data[9]`` to the skid
-  register ``u_intake.g_skid[1].held[9]``; the lowest margins of the releases, not traced
-  further.
-* Sign-off's mean clock arrival at the port registers is 288.6 ps at SS, 3.5 ps over the
+* Hold at FF is +5.3 ps and at TT +8.1 ps, on the tile-job input ``job_data[9]`` to the skid
+  register ``u_intake.g_skid[1].held[9]``; the lowest margins of the releases. Sign-off times
+  the input from the clock pin of one port register (162.0 ps at FF), and the skid register,
+  behind its entry clock gate, is clocked 22.6 ps later, which takes most of the 37 ps data
+  path: the margin is set by the gated branch's lateness, not by the data path.
+* Sign-off's mean clock arrival at the port registers is 288.7 ps at SS, 3.6 ps over the
   published 285.1 ps, and 175.4 ps at FF; the flow's mean over all registers, which the
-  project step holds, is 285.6 and 173.1 ps.
+  project step holds, is 285.6 and 173.0 ps.
 * Its scan end flops need 150 ps of slack where ``blm``'s need 250 ps, because at 250 ps
   chains 23 to 29 ended up to 184 um from their pins. Why the registers near those pins keep
   less slack at 32 tags was not traced.

@@ -98,7 +98,8 @@ runs: 100% of lines (767) and of branches (339), 30 of 30 mutants over all modul
 survives. These figures were taken on interface revision 1. Every whole sign-off run
 measures coverage and runs the mutants again on the design as it stands.
 
-On the derivative, run r33 (sign-off at 1,000 MHz) reached 100% of lines and branches and
+On the derivative, runs r33 and r39 (sign-off at 1,000 MHz) drew the same mutants, and each
+reached 100% of lines and branches and
 caught 29 of 30 mutants over all modules (5 of them by a hang) and 19 of 20 in control logic,
 with four more proved equivalent. Its two survivors are the forced openings of the entry clock
 gates (``admitting`` inverted in ``rtl/blm.sv`` line 105 and in ``blm_core_control``), the same
@@ -449,7 +450,9 @@ about grid vias at the ends of the rows (excerpts in ``tools/logs``).
 
 ``make signoff`` builds the layout once at 1,000 MHz, signs it off for ``blm_1000`` and then
 for ``blm``, the second beside the project's checks, and ends with the power tables of both
-grades. That of release 1.5 (run r30, 124 minutes) ends with ``signoff: 0 of 14 steps
+grades. That of release 1.6 for ``DESIGN=blm_t32`` (run r39, 140 minutes) and for ``blm`` (run r40,
+137 minutes, side by side) each end with ``signoff: 0 of 14 steps failed``; the first cut of
+1.6, r33, ended with ``signoff: 1 of 14 steps failed`` (layer RC arrivals). That of release 1.5 (run r30, 124 minutes) ends with ``signoff: 0 of 14 steps
 failed`` and SIGNOFF PASS at both grades; its first run, r27, ended with ``signoff: 3 of 14
 steps failed`` (starting utilization twice, layer RC on M6). ``make signoff`` of release 1.4 ends with ``signoff: 0 of 8 steps failed``, that of release
 1.3 (at its commit) with ``signoff: 0 of 9 steps failed``, and that of release 1.2 with
@@ -459,7 +462,8 @@ failed``, the layer RC arrivals of ``rc-check``.
 The release run is ``signoff run signoff/NAME.toml --release`` for each grade, with an
 ``--out`` folder of its own, on the build of the signed-off run and from a commit that carries that run's figures in
 ``runs/signoff.csv``. Run r23 was made that way on r22's build, from 6059179, and runs r31
-and r32 on r30's build, from 2667928.
+and r32 on r30's build, from 2667928; for release 1.6, runs r41 to r44 on r39's and r40's
+builds, from d96509e.
 
 To rebuild an earlier release, clone the repository, check out the release's commit, point
 ``build`` at an empty folder and run ``make signoff THREADS=8``. At release 1.3's commit
