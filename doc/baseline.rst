@@ -237,6 +237,10 @@ stays exactly as it is. The 32-tag derivative (``blm_t32``) needs the following 
 * sign-off configurations at both grades that include its own locked limits
 * a bench copy with the cases that differ at its parameter (Verification, 32-tag derivative)
 * a LEF base for ``check-abstract``, and the power scripts' table of entry widths
+* the flow settings that its own layout needed, set for it alone in ``flow/config.mk``: the
+  scan end flops' slack (150 ps against 250) and the buffer beside a register whose output
+  net reaches more than 20 um toward an output port, which the layer RC arrivals needed in
+  release 1.6 (runs r33 and r39)
 
 The make variable ``DESIGN`` (``designs/designs.mk``) selects all of these and the build
 folder (``build/t32/``), so the two designs never share a stage or a file that either one

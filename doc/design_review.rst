@@ -558,8 +558,9 @@ The last column says what the covering test or run has shown: bench results on t
 Rows D1 to D5 of this section come from the review of the plan for the 32-tag derivative
 (``blm_t32``) of release 1.6, and row U1 records the unused bank rows of the 16-tag block. They
 are numbered apart from rows D1 to D6 of the table above and are cited with this section's
-title. The last column gives the derivative's first CI run (on 41e2683), its clean run r33
-and the released block's clean run r34 of release 1.6.
+title. The last column gives the derivative's first CI run (on 41e2683), its clean runs r33
+(on 41e2683) and r39 (on f5bc31d) and the released block's clean runs r34 and r40 of release
+1.6.
 
 .. list-table::
    :header-rows: 1
@@ -590,7 +591,7 @@ and the released block's clean run r34 of release 1.6.
        the released block's clean run of release 1.6, with its ``record`` check against
        ``runs/signoff.csv``
      - ``check-tags`` fails with the wrong count on either netlist; CI on 41e2683 passed it
-       (512); r34 passed its record check at both grades, equal to r30
+       (512); r34 and r40 passed their record check at both grades, equal to r30
    * - D2
      - The planned case with every cache entry pinned cannot be built at 32 tags. At most 18
        primitives hold pins at once (the lookup register, the 16 lookahead queue entries and
@@ -603,8 +604,8 @@ and the released block's clean run r34 of release 1.6.
        derivative is expected and is listed with this reason (Verification, Coverage and
        mutants).
      - the derivative's coverage and mutant runs; the 16-tag ``cache`` run
-     - r33: coverage 100%, 29 of 30 and 19 of 20; no victim-found mutant drawn; the 16-tag
-       ``cache`` run passed in r34
+     - r33 and r39 (the same draw): coverage 100%, 29 of 30 and 19 of 20; no victim-found
+       mutant drawn; the 16-tag ``cache`` run passed in r34 and r40
    * - D3
      - The locked bench reads its cases from ``../tests/cases/`` beside its own folder
        (``__FILE__``), so it cannot read a folder under ``tests/cases/``. Named directly, it
@@ -616,7 +617,7 @@ and the released block's clean run r34 of release 1.6.
        them. ``check-bench-copy`` compares the copy with ``tb/blm_tb.sv`` before every use.
      - the derivative's bench run in CI; ``make check-bench-copy`` on a changed copy
      - ``check-bench-copy`` fails on a changed copy; the derivative's bench passed in CI and
-       r33 (16 of 16)
+       r33 and r39 (16 of 16)
    * - D4
      - The pin table holds the places of release 1.1. On the derivative's die the east pins
        would sit 2.6 um and the north pins 2.2 um inside their edges.
@@ -626,7 +627,7 @@ and the released block's clean run r34 of release 1.6.
        (45 M5 track steps), and every pin keeps its edge, layer, order and place along the
        edge.
      - ``make check-floorplan`` on the derivative's placed block, in CI
-     - passed in CI and in r33 (955 pins on their edges and layers)
+     - passed in CI and in r33 and r39 (955 pins on their edges and layers)
    * - D5
      - The model fixed 16 tags, the generator's self-test asserted facts of 16 entries, and the
        cache case was written with passes of 16 and 17 blocks.
@@ -644,4 +645,4 @@ and the released block's clean run r34 of release 1.6.
        derivative uses every row, 32 slots of eight rows, and caches 32 vertex blocks in the same macros.
      - the derivative's ``cache`` case (32 blocks resident in pass 1, eviction at 33 blocks
        in pass 3)
-     - the model gives 32, 0, 2, 99 and 0 fills; the ``cache`` run passed in r33
+     - the model gives 32, 0, 2, 99 and 0 fills; the ``cache`` run passed in r33 and r39
