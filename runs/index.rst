@@ -537,3 +537,36 @@ the paths, the diagnosis and what followed.
      - 0
      - as r33 and r34
      - as r33 and r34
+   * - r39 release 1.6, ``blm_t32``, clean ``make signoff --record``
+     - f5bc31d
+     - SIGNOFF PASS at 1,000 MHz (28) and 850 MHz (28); 0 of 14 project steps failed
+       (``rc-check`` largest arrival +3.71%)
+     - +78.4 at 1,000 MHz, +239.2 at 850 MHz (sign-off)
+     - 0
+     - +5.3 at FF
+     - 0
+     - 0
+     - 60,537 synthesized
+     - 11,249
+   * - r40 release 1.6, ``blm``, clean ``make signoff``
+     - f5bc31d
+     - SIGNOFF PASS at 1,000 MHz (29, record included) and 850 MHz (29); 0 of 14 project steps
+       failed; every figure equal to r34's
+     - +73.6 and +249.6 (sign-off), as r30
+     - 0
+     - +8.8 at FF
+     - 0
+     - 0
+     - 58,298 synthesized
+     - 10,913
+   * - r41 to r44 release runs of 1.6
+     - f5bc31d, records of d96509e
+     - sign-off ``--release`` of ``blm_t32_1000`` (r41), ``blm_t32`` (r42) on r39's build and
+       ``blm_1000`` (r43), ``blm`` (r44) on r40's build: PASS (29 each, record 24 of 24)
+     - as r39 and r40
+     - 0
+     - +5.3 and +8.8 at FF
+     - 0
+     - 0
+     - as r39 and r40
+     - as r39 and r40
