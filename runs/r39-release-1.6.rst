@@ -193,6 +193,13 @@ The record check passed with 24 of 24 figures in each run. A first attempt of r4
 beside r41 and r42, was stopped after ten minutes when the three runs' timing checks had left
 about 1 GB of memory free; it was run again once r41 and r42 had ended.
 
+CI
+--
+
+.ci/run on a fresh clone of c45fb68 (the records of these runs) with an empty HOME, on cores
+that ran nothing else, from 09:30 UTC: "16 passed, 0 failed" in 905 s. Its longest steps were
+``ci-signoff`` (544 s), ``early-ci-t32`` (358 s) and ``early-ci`` (341 s), side by side.
+
 What failed or went unchecked
 -----------------------------
 
