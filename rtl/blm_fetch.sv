@@ -176,17 +176,25 @@ module blm_fetch
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      axi_arvalid <= 1'b0;
       skid_valid <= 1'b0;
       last_level <= LEVEL_BITS'(LEVELS - 1);
     end else begin
       if (ar_take) begin
-        axi_arvalid <= skid_valid || fill_req_grant || (list_req_grant != '0);
         skid_valid <= 1'b0;
       end else if (fill_req_grant || (list_req_grant != '0)) begin
         skid_valid <= 1'b1;
       end
       if (list_req_grant != '0) last_level <= list_pick_level;
+    end
+  end
+
+  // the handshake outputs clear as the reset asserts, so that no transfer completes at the
+  // first edge of a reset
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      axi_arvalid <= 1'b0;
+    end else if (ar_take) begin
+      axi_arvalid <= skid_valid || fill_req_grant || (list_req_grant != '0);
     end
   end
 
@@ -210,9 +218,15 @@ module blm_fetch
   always_ff @(posedge clk) begin
     if (rst) begin
       r_valid <= 1'b0;
-      axi_rready <= 1'b0;
     end else begin
       r_valid <= axi_rvalid && axi_rready;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      axi_rready <= 1'b0;
+    end else begin
       axi_rready <= &landing_room;
     end
   end

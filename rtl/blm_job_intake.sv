@@ -57,14 +57,22 @@ module blm_job_intake
       skid_count <= 2'd0;
       skid_write <= 1'b0;
       skid_read <= 1'b0;
-      job_ready <= 1'b0;
       skid_busy <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
       if (skid_push) skid_write <= !skid_write;
       if (skid_pop) skid_read <= !skid_read;
-      job_ready <= (skid_count_next != 2'd2);
       skid_busy <= (skid_count_next != 2'd0);
+    end
+  end
+
+  // the port's handshake output clears as the reset asserts, so that no job is taken at the
+  // first edge of a reset
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      job_ready <= 1'b0;
+    end else begin
+      job_ready <= (skid_count_next != 2'd2);
     end
   end
 

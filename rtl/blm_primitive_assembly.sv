@@ -124,7 +124,9 @@ module blm_primitive_assembly
   end
 
   // head register; the source is chosen from registers alone, so tri_ready only enables it
-  always_ff @(posedge clk) begin
+  // tri_valid clears as the reset asserts, so that no primitive leaves at the first edge of a
+  // reset
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tri_valid <= 1'b0;
     end else if (head_free) begin

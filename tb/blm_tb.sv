@@ -355,16 +355,17 @@ module blm_tb;
     record_alt.push_back(alt);
   endtask
 
-  // core reset as the block sees it: quiet outputs from the second edge, and one clock after
-  // the release; gated units take their reset one edge after the gates open
+  // core reset as the block sees it: quiet outputs at every edge with rst_core_n low once the
+  // block has run, and one clock after the release
   int low_run = 0;
   int quiet = 0;
   int core_resets = 0;
   bit core_was_reset = 1'b0;
+  bit core_ran = 1'b0;
 
   always @(posedge clk_core) begin
-    if ((low_run >= 2 || quiet != 0) && (job_ready !== 1'b0 || axi_arvalid !== 1'b0 || axi_rready !== 1'b0
-                       || tri_valid !== 1'b0))
+    if ((low_run >= 2 || quiet != 0 || (!rst_core_n && core_ran))
+        && (job_ready !== 1'b0 || axi_arvalid !== 1'b0 || axi_rready !== 1'b0 || tri_valid !== 1'b0))
       fail($sformatf("core outputs not low around reset: job_ready %b arvalid %b rready %b tri_valid %b",
                      job_ready, axi_arvalid, axi_rready, tri_valid));
     if (rst_core_n && low_run == 0 && quiet == 0 && core_was_reset
@@ -377,6 +378,7 @@ module blm_tb;
     end else begin
       low_run <= 0;
       quiet <= low_run != 0 ? 2 : quiet != 0 ? quiet - 1 : 0;
+      core_ran <= 1'b1;
     end
   end
 
