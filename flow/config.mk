@@ -66,8 +66,10 @@ export SCAN_CHAINS = 32
 # the last two chains hold the ring domain's flops
 export SCAN_RING_CHAINS = 2
 export SCAN_CHAIN_LIMIT = 600
-# synchronizer stages stay out of the chains: every blm_sync instance is named u_sync_*
-export SCAN_EXCLUDE = u_reset_core.* u_reset_ring.* u_reset_core_in_ring.* u_reset_ring_in_core.* *.u_sync_*.*
+# synchronizer stages stay out of the chains (every blm_sync instance is named u_sync_*), and so
+# do the four handshake outputs with an asynchronous reset, whose cell has no scan twin
+export SCAN_EXCLUDE = u_reset_core.* u_reset_ring.* u_reset_core_in_ring.* u_reset_ring_in_core.* *.u_sync_*.* \
+  u_intake.job_ready* u_fetch.axi_arvalid* u_fetch.axi_rready* u_assembly.tri_valid*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # wire from a scan pin to its chain's end flop, in pieces of at most the reach, derived in the
 # specification's scan section; repeaters are placed a step apart, leaving room for legalization

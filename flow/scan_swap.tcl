@@ -56,4 +56,4 @@ foreach inst [$block getInsts] {
 if { $swapped == 0 } {
   utl::error FLW 904 "no flip-flop was swapped to a scan flip-flop"
 }
-utl::info FLW 905 "scan swap: $swapped flip-flops to SDFH, $kept synchronizer stages kept"
+utl::info FLW 905 "scan swap: $swapped flip-flops to SDFH, $kept flip-flops kept out of the chains"

@@ -12,7 +12,11 @@ import sys
 
 SLVT_SHARE = 0.25
 FLAVOURS = {"_ASAP7_75t_L": "LVT", "_ASAP7_75t_R": "RVT", "_ASAP7_75t_SL": "SLVT"}
-RESET_SYNCHRONIZERS = ["u_reset_core.*", "u_reset_ring_in_core.*", "u_reset_core_in_ring.*"]
+# the only registers with an asynchronous reset: the stages of the reset synchronizers, and the
+# four handshake outputs that clear as the core reset asserts
+ASYNC_RESET_REGISTERS = ["u_reset_core.*", "u_reset_ring_in_core.*", "u_reset_core_in_ring.*",
+                         "u_intake.job_ready*", "u_fetch.axi_arvalid*", "u_fetch.axi_rready*",
+                         "u_assembly.tri_valid*"]
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
 
 
@@ -59,8 +63,8 @@ def main():
         cell_area += areas[cell]
         flavours[next((flavour for suffix, flavour in FLAVOURS.items() if cell.endswith(suffix)), "other")] += 1
         if cell in reset_cells:
-            if not any(fnmatch.fnmatchcase(name, pattern) for pattern in RESET_SYNCHRONIZERS):
-                faults.append(f"{name}: {cell} outside the reset synchronizers")
+            if not any(fnmatch.fnmatchcase(name, pattern) for pattern in ASYNC_RESET_REGISTERS):
+                faults.append(f"{name}: {cell} outside the reset synchronizers and handshake outputs")
         elif cell in clock_gates:
             if not name.endswith("u_icg"):
                 faults.append(f"{name}: clock gate {cell} not instantiated by the RTL")
