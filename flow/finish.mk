@@ -78,6 +78,7 @@ SIGNOFF_FAST := $(call grade_signoff,$(SIGNOFF_NAME_1000))
 SIGNOFF_SLOW := $(call grade_signoff,$(SIGNOFF_NAME_850))
 SIGNOFF_SLOW_LOG := $(BUILD)/signoff/$(SIGNOFF_NAME_850).log
 PROJECT_STEPS = "$(MAKE) --no-print-directory report-paths PATHS_RUN=$(BUILD)/signoff/$(SIGNOFF_NAME_1000)" \
+  "$(MAKE) --no-print-directory xcheck" \
   "$(MAKE) --no-print-directory checks GRADE=1000" \
   "$(MAKE) --no-print-directory check-idle-power GRADE=850" \
   "$(MAKE) --no-print-directory revision2-mutants" \

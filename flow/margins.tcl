@@ -74,7 +74,7 @@ proc clock_arrival { pin corner } {
   return [expr { ($early + $late) / 2.0 }]
 }
 
-# worst slack of each corner against the stage's margins, one line that scripts can read:
+# worst slack of each corner against the stage's margins, one line that check-margins reads:
 # FLW-0960 stage=NAME setup_ps=.. setup_margin_ps=.. hold_ps=.. hold_margin_ps=.. ... verdict=met|missed
 proc report_stage_margins { stage } {
   set setup_margin [set ::${stage}_setup_margin]
@@ -90,7 +90,7 @@ proc report_stage_margins { stage } {
     lappend fields [format "setup_%s_ps=%.1f hold_%s_ps=%.1f" $corner $corner_setup $corner $corner_hold]
   }
   set verdict [expr { $setup >= $setup_margin && $hold >= $hold_margin ? "met" : "missed" }]
-  utl::info FLW 960 [format "stage=%s setup_ps=%.1f setup_margin_ps=%.1f hold_ps=%.1f hold_margin_ps=%.1f %s verdict=%s" \
+  utl::info FLW 960 [format "stage=%s setup_ps=%.2f setup_margin_ps=%.1f hold_ps=%.2f hold_margin_ps=%.1f %s verdict=%s" \
     $stage $setup $setup_margin $hold $hold_margin [join $fields " "] $verdict]
   return $verdict
 }

@@ -38,12 +38,12 @@ CLOCK_GATE_MODEL := tb/cells/ICGx2_ASAP7_75t_L.sv
 MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeram_256x128.sv
 
 .PHONY: check-tags checks check-scan check-vt check-hold-area check-idle-power check-merge-latency \
-  check-merge-latency-negative check-spares check-spares-placed check-insertion
+  check-merge-latency-negative check-spares check-spares-placed check-insertion check-margins
 
 # every check runs, and the target fails if any of them does
 checks:
 	@status=0; for check in check-scan check-vt check-hold-area check-idle-power \
-	    check-merge-latency check-spares check-insertion; do \
+	    check-merge-latency check-spares check-insertion check-margins; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; exit $$status
 
@@ -83,6 +83,11 @@ INSERTION_NOTES ?= doc/integration.rst
 
 check-insertion:
 	python3 scripts/check_insertion.py $(INSERTION_LOG) --notes $(INSERTION_NOTES)
+
+# stage margins, from the margin line that each stage writes into its log
+MARGINS_LAYOUT ?= $(BUILD)/layout
+check-margins:
+	python3 scripts/check_margins.py $(MARGINS_LAYOUT) --design $(DESIGN) --pending signoff/pending
 
 # merge latency: the stream buffers and the merge tree in Verilator, one entry at a time
 MERGE_BUILD := $(CHECKS_BUILD)/merge_latency
