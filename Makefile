@@ -33,7 +33,7 @@ help:
 	@echo "  ci-signoff             sign-off's lock, design, bench, coverage and mutants (ci)"
 	@echo "  bench                  every bench run in Verilator"
 	@echo "  bench-sim              every bench run in the four-state simulator"
-	@echo "  xcheck                 no control output unknown after reset"
+	@echo "  xcheck                 no control output unknown after reset (ci, signoff)"
 	@echo "  check-merge-latency    merge latency of each level, and a slower copy that must fail (ci)"
 	@echo "  check-gates            each entry clock gate against its specification"
 	@echo "  gate-mutants           check-gates, then mutants of the gate enables (signoff)"

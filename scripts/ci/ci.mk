@@ -41,6 +41,8 @@ CI_COMMAND_equiv-place-t32 := equiv-place $(CI_T32) $(CI_T32_PLACED) THREADS=$(C
 CI_COMMAND_place_detailed-t32 := $(CI_T32_LAYOUT)/place_detailed.odb $(CI_T32) $(CI_T32_PLACED) THREADS=$(CI_QUARTER)
 CI_COMMAND_check-floorplan-t32 := check-floorplan $(CI_T32) $(CI_T32_DETAILED)
 CI_COMMAND_ci-signoff-t32 := ci-signoff-850 $(CI_T32) THREADS=$(CI_QUARTER)
+CI_COMMAND_xcheck := xcheck THREADS=$(CI_QUARTER)
+CI_COMMAND_xcheck-t32 := xcheck $(CI_T32) THREADS=$(CI_QUARTER)
 
 # steps that run only if another passed
 CI_NEEDS_early-ci := flow-ci
@@ -56,7 +58,7 @@ CI_NEEDS_check-floorplan-t32 := place_detailed-t32
 
 CI_STEPS := ci-signoff flow-ci early-ci equiv-place place_detailed check-floorplan \
   check-spares-placed ci-signoff-850 check-merge-latency flow-ci-t32 check-tags-t32 early-ci-t32 \
-  equiv-place-t32 place_detailed-t32 check-floorplan-t32 ci-signoff-t32
+  equiv-place-t32 place_detailed-t32 check-floorplan-t32 ci-signoff-t32 xcheck xcheck-t32
 
 # order of the steps beside ci-signoff
 $(CI_DIR)/early-ci.verdict: $(CI_DIR)/flow-ci.verdict $(CI_DIR)/flow-ci-t32.verdict
@@ -69,6 +71,7 @@ $(CI_DIR)/check-floorplan-t32.verdict: $(CI_DIR)/place_detailed-t32.verdict
 $(CI_DIR)/ci-signoff-850.verdict $(CI_DIR)/ci-signoff-t32.verdict: $(CI_DIR)/equiv-place-t32.verdict \
   $(CI_DIR)/check-floorplan-t32.verdict $(CI_DIR)/check-spares-placed.verdict
 $(CI_DIR)/check-merge-latency.verdict: $(CI_DIR)/ci-signoff-850.verdict
+$(CI_DIR)/xcheck.verdict $(CI_DIR)/xcheck-t32.verdict: $(CI_DIR)/check-merge-latency.verdict
 # the derivative's early check on ci-signoff's threads
 $(CI_DIR)/early-ci-t32.verdict: $(CI_DIR)/ci-signoff.verdict $(CI_DIR)/flow-ci-t32.verdict
 
