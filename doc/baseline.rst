@@ -183,7 +183,8 @@ FLW-0960, one line a stage in each stage's log):
      - The block closes at zero. The repair stage on the routed database runs only where
        routing left a miss.
 
-To check the margins on another block, run the flow and read the FLW-0960 lines: every
+``make check-margins`` reads the FLW-0960 line of every stage and fails if any stage says
+``verdict=missed`` or has no line, so ``make signoff`` fails on a missed margin. Every
 stage must say ``verdict=met`` in one clean run, and the routed and finished stages must
 close at zero without the repair stage having to act. The margins were set on this block's
 runs r03 to r07 and met in run r08; a block with a different share of port paths or of

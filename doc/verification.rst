@@ -64,7 +64,7 @@ All twelve runs pass in Verilator and in the four-state simulator (``make bench`
 on this machine, after about a minute to build the bench, against a budget of 40 s. ``make xcheck`` runs a short
 four-state simulation from a random start with the clock gates closed, and checks that no
 control output is unknown after reset. It was seen to fail on a copy with an output register
-left without reset.
+left without reset. It is a step of ``make ci`` and of ``make signoff`` for each design.
 
 Tile boundaries and ID
 ----------------------
@@ -206,6 +206,16 @@ more than 5 ps, when a corner's report is missing, cannot be parsed or appears m
 and when the published table or one of its figures cannot be read. On run r22's final log it
 passes (284.0 ps at SS and 175.5 ps at FF, 1.1 and 0.4 ps under the published figures), and it
 failed on a copy of the notes with 295.1 ps at SS. It is one of ``make checks``.
+
+``make check-margins`` holds each layout stage to its margin (Integration notes, stage
+margins). Each stage writes one margin line (FLW-0960) into its log: placement
+(``place_detailed.log``), clock tree (``cts.log``), global route (``route_global.log``),
+detailed route (``route_detailed.log``), ECO (``route_eco.log``) and finish (``final.log``).
+The check fails when a stage's verdict is ``missed``, when a log or its line is missing, and
+when a line cannot be read. A miss listed in ``signoff/pending`` as
+``check-margins.DESIGN.STAGE`` is reported as open. With one stage's verdict set to
+``missed`` and the finish log removed, it ended "4 met, 0 open, 2 failed" and failed. It is
+one of ``make checks``, so ``make signoff`` fails on a missed stage margin.
 
 The merge latency is measured by ``make check-merge-latency``, a short Verilator testbench of
 the eight stream buffers and the merge tree. One entry is sent from each level in turn while
