@@ -100,6 +100,7 @@ Clocks and resets
 -----------------
 
 ``clk_core`` and ``clk_ring`` are independent and must run while either reset is low.
+Outside resets either clock may stop and restart, and the block keeps its state meanwhile.
 Each reset may be asserted alone or together with the other, at any time.
 
 .. list-table::
@@ -132,8 +133,11 @@ A core reset alone has these results:
   configuration again after the core reset ends, and no tile is admitted until that copy
   has been taken. Jobs may be accepted into the port buffer before then, and wait.
 * The counters restart from 0.
-* The ring node keeps answering slots. ``STATUS`` shows ``COPY_BUSY`` until the copy has
-  been taken again.
+* The ring node keeps answering slots. The ring side acts on a core reset from the fourth
+  rising ``clk_ring`` edge after ``rst_core_n`` falls. A slot that enters the node before then
+  is handled as before the reset, so ``COPY_BUSY`` can read 0 and a commit can be answered,
+  which is then the copy repeated. From that edge ``STATUS`` shows ``COPY_BUSY`` until the copy
+  has been taken again.
 
 A ring reset alone has these results:
 
@@ -141,8 +145,9 @@ A ring reset alone has these results:
   configuration and goes on processing tiles.
 * A slot that enters the node at a rising ``clk_ring`` edge while the internal ring reset
   is asserted passes on unchanged. A slot addressed to the node is then unanswered, and
-  the ring master retries it. From the first edge with the internal reset released, slots
-  are answered as below.
+  the ring master retries it. The slot that enters at the second rising ``clk_ring`` edge
+  after ``rst_ring_n`` falls is still answered, and the first slot answered after the
+  release is the one at the third edge after ``rst_ring_n`` rises.
 * A configuration copy that the core has not taken by the second rising ``clk_core`` edge
   after ``rst_ring_n`` falls is dropped. The core keeps the configuration it holds, and
   jobs that waited for the copy are admitted with it, including jobs accepted after the
@@ -154,7 +159,8 @@ A ring reset alone has these results:
 Tile jobs
 ---------
 
-A tile job is one 128-bit transfer on ``job_data``.
+A tile job is one 128-bit transfer on ``job_data``. ``job_ready`` is 1 while the port buffer
+(two jobs) has room, outside the core reset window given under Clocks and resets.
 
 .. list-table::
    :header-rows: 1
@@ -204,16 +210,16 @@ holds two 64-bit entries, the entry in bits 63:0 first. Entries are read in addr
      - ignored
    * - 29:24
      - ``vertex0``
-     -
-     -
+     - ``next_block``
+     - ignored
    * - 35:30
      - ``vertex1``
-     -
-     -
+     - 31:30 ``next_block``, 35:32 ignored
+     - ignored
    * - 41:36
      - ``vertex2``
-     -
-     -
+     - ignored
+     - ignored
    * - 57:42
      - ``handle``
      - ignored
@@ -253,7 +259,8 @@ read afresh after it.
 Vertex cache
 ------------
 
-The block keeps up to 16 vertex blocks in a cache of 16 entries. Primitives are looked up in
+The block keeps up to T vertex blocks in a cache of T entries, where T is the tag count,
+16 in ``blm`` and 32 in the derivative ``blm_t32``. Primitives are looked up in
 output order. A primitive whose block is in the cache, or is being read into it, is a hit.
 Any other primitive is a miss, and its block is read with one fill into an entry chosen by
 the rules below. A block read with an error response is never found by a later lookup.
@@ -281,12 +288,12 @@ last time that no tile was admitted, or more than 18 primitives earlier. While `
 is held high, it is also free if at least six other misses came between.
 
 When every entry is free at its turn, the replacement is first in, first out: the block
-replaced is the one read 16 misses earlier. Two results follow that fix the number of fills:
+replaced is the one read T misses earlier. Two results follow that fix the number of fills:
 
-* The first 16 misses after a core reset or a configuration copy take the 16 entries in
-  turn, all empty. Between two copies, a stream that uses at most 16 vertex blocks, none of
+* The first T misses after a core reset or a configuration copy take the T entries in
+  turn, all empty. Between two copies, a stream that uses at most T vertex blocks, none of
   them read with an error response, reads each block once whatever the timing.
-* With ``tri_ready`` held high, a stream that cycles through 17 vertex blocks from a copy
+* With ``tri_ready`` held high, a stream that cycles through T + 1 vertex blocks from a copy
   misses on every primitive.
 
 Output order
@@ -488,15 +495,20 @@ refused as given under Configuration.
        (0x25), cache misses (0x26), cycles lost to bank conflicts (0x27)
 
 A write to a read-only or unmapped address is answered and has no effect. A read of an
-unmapped address returns 0. ``STATUS`` bit 1 is the ring side's own state; the other status
-bits and the counters come from the latest status copy, which is at most 8 ``clk_ring``
-cycles old. The counters are reset with the core domain, and their ring copy with the ring
-domain.
+unmapped address returns 0. Bits that the table does not name read as 0. ``STATUS`` bit 1 is
+the ring side's own state; the other status bits and the counters come from the latest
+status copy, which is at most 8 ``clk_ring`` cycles old. A counter includes an event at most
+5 ``clk_core`` cycles after the transfer at the ports that carries it, which for a fill with
+an error response is the fill's last beat. Hits, misses, conflict cycles and sequence and
+list errors can be counted before it. The counters are reset with the core domain, and their
+ring copy with the ring domain.
 
 The counts of tiles, primitives, sequence errors, list errors and conflict cycles are exact.
-Hits plus misses equals the number of primitives looked up, and misses equal fills. The split
-follows the replacement rules under Vertex cache, and depends on timing only where an entry
-in use is passed over. The number of fills with an error response depends on timing.
+Hits plus misses equals the number of primitives looked up. Misses equal fills once the
+block is idle. While it runs, the miss count can lead the fills requested on AR by at most
+three. The split follows the replacement rules under Vertex cache, and depends on timing
+only where an entry in use is passed over. The number of fills with an error response
+depends on timing.
 
 The conflict count grows by the cycles that each primitive's vertex reads lose to bank
 conflicts among themselves. Vertex v is in bank ``v mod 8``, equal indices are one read, and
@@ -555,7 +567,8 @@ that fall in three different banks (``vertex mod 8`` distinct, or equal indices)
 ``tri_ready`` is high. The end-of-tile transfer takes one cycle of its own, so a tile of n
 primitives passes at n/(n+1) of the peak rate.
 
-Indices in one bank at different addresses cost one extra cycle each. A fill beat that
+Indices in one bank at different addresses cost one extra cycle each in the bank reads. The
+output buffer hides the cycles of primitives read while ``tri_ready`` is low. A fill beat that
 writes the bank of a vertex read in the same cycle costs one cycle.
 
 Where requests meet

@@ -46,8 +46,9 @@ asynchronously and releases after two ``clk_core`` edges. The ring synchronizer 
 releases after two ``clk_ring`` edges. The ring slot register selects between the incoming
 slot and a response under this reset, and an asynchronous assertion could reach its 48 bits
 at different times. In ``test_mode`` each synchronizer output is replaced by its port. Each
-domain also synchronizes the other's reset (asynchronous assertion, two-stage release), so
-that its side of each crossing can hold its state while the other side is in reset.
+domain also synchronizes the other's reset (asynchronous assertion, two-stage release) and
+passes it through two more stages of its own clock before its logic acts on it, so that its
+side of each crossing can hold its state while the other side is in reset.
 Datapath registers have no reset and are qualified by valid bits.
 
 Units
