@@ -40,12 +40,14 @@ Cell lists
    * - ``dont_use.txt``
      - Each excluded family with its reason: fractional sizes, the SRAM flavour, flops
        without a scan twin, falling-edge flops, latches, ICGs outside the RTL, and the
-       asynchronous-reset flop outside the reset synchronizers.
+       asynchronous-reset flop outside the reset synchronizers and the four handshake output
+       registers.
    * - ``reset_sync.txt``
-     - The asynchronous-reset flop, allowed in the reset synchronizers alone.
+     - The asynchronous-reset flop, allowed in the reset synchronizers and in the four
+       handshake output registers alone (Bin list merger specification, Clocks and domains).
 
 ``flow/cells/check.py`` reads a netlist and fails on any cell outside the lists, and on the
-asynchronous-reset flop outside a synchronizer.
+asynchronous-reset flop outside those registers.
 
 Layer RC table
 --------------

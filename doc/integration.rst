@@ -48,9 +48,11 @@ Pins
      - 30% of the period, in both modes
 
 The budgets count from the mean clock arrival at the block's registers. Every output comes
-from a register and every input goes to a register, so no path runs from an input to an
-output. Each input is driven in the SDC by ``BUFx2_ASAP7_75t_L`` and each output loaded with
-10 fF. In functional operation ``scan_en`` and ``test_mode`` must be held at 0.
+from a register and every input goes to a register. The only path from an input to an output
+is the asynchronous clear that ``rst_core_n`` gives ``job_ready``, ``axi_arvalid``,
+``axi_rready`` and ``tri_valid`` through the core reset synchronizer. Each input is driven
+in the SDC by ``BUFx2_ASAP7_75t_L`` and each output loaded with 10 fF. In functional
+operation ``scan_en`` and ``test_mode`` must be held at 0.
 
 Clocks
 ------

@@ -122,9 +122,8 @@ Each reset may be asserted alone or together with the other, at any time.
 The minimum lengths let each domain see the other's reset through its own two-stage
 synchronizer, and let every core pipeline clear. A shorter reset is not supported.
 
-From the second rising ``clk_core`` edge after ``rst_core_n`` falls until the third edge
-after it rises, ``job_ready``, ``axi_arvalid``, ``axi_rready`` and ``tri_valid`` are low.
-The first edge opens the clock gates, whose groups then take the reset at the second.
+From the fall of ``rst_core_n`` until the third rising ``clk_core`` edge after it rises,
+``job_ready``, ``axi_arvalid``, ``axi_rready`` and ``tri_valid`` are low.
 A core reset alone has these results:
 
 * Every job in the block and every transfer in flight is dropped. The AXI port is reset

@@ -42,14 +42,19 @@ hold in both modes.
 
 Each domain has a reset synchronizer, kept out of the scan chains, whose output drives a
 synchronous reset into the domain's control registers. The core synchronizer asserts
-asynchronously and releases after two ``clk_core`` edges. The ring synchronizer asserts and
-releases after two ``clk_ring`` edges. The ring slot register selects between the incoming
-slot and a response under this reset, and an asynchronous assertion could reach its 48 bits
-at different times. In ``test_mode`` each synchronizer output is replaced by its port. Each
-domain also synchronizes the other's reset (asynchronous assertion, two-stage release) and
-passes it through two more stages of its own clock before its logic acts on it, so that its
-side of each crossing can hold its state while the other side is in reset.
-Datapath registers have no reset and are qualified by valid bits.
+asynchronously and releases after two ``clk_core`` edges. Four registers that drive
+handshake outputs take its output as an asynchronous reset instead: ``job_ready`` in the job
+intake, ``axi_arvalid`` and ``axi_rready`` in fetch, and ``tri_valid`` in primitive
+assembly. Under a synchronous reset they would keep their values through the first
+``clk_core`` edge after ``rst_core_n`` falls, and a transfer could be made at that edge into
+logic that is already in reset. The ring synchronizer asserts and releases after two
+``clk_ring`` edges. The ring slot register selects between the incoming slot and a response
+under this reset, and an asynchronous assertion could reach its 48 bits at different times.
+In ``test_mode`` each synchronizer output is replaced by its port. Each domain also
+synchronizes the other's reset (asynchronous assertion, two-stage release) and passes it
+through two more stages of its own clock before its logic acts on it, so that its side of
+each crossing can hold its state while the other side is in reset. Datapath registers have
+no reset and are qualified by valid bits.
 
 Units
 -----
@@ -429,11 +434,12 @@ computed with 1.5 mW per stream buffer and 3 mW per bank.
 Scan
 ----
 
-Every register except the reset and crossing synchronizers is a mux-D scan flop. There are
-32 chains (``scan_in[31:0]``, ``scan_out[31:0]``), stitched by location after the first global
-placement, each of at most about 600 flops. Chains 0 to 29 hold the ``clk_core`` flops and
-chains 30 and 31 the ``clk_ring`` flops, and no chain mixes the two. The spare flip-flops are
-on no chain.
+Every register is a mux-D scan flop, except the reset and crossing synchronizers and the
+four handshake output registers with an asynchronous reset, whose flip-flop has no scan
+twin. There are 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``), stitched by location
+after the first global placement, each of at most about 600 flops. Chains 0 to 29 hold the
+``clk_core`` flops and chains 30 and 31 the ``clk_ring`` flops, and no chain mixes the two.
+The spare flip-flops are on no chain.
 
 Each chain has three parts. Its first flop is the flop of its clock nearest its ``scan_in``
 pin and its last flop the one nearest its ``scan_out`` pin. Only flops whose data input and
