@@ -180,7 +180,10 @@ Either reset may be applied alone or with the other, in any order and at any tim
 reset alone drops every job and every transfer in flight, and the ring domain then repeats
 the last answered configuration to the core, if one was answered since the last ring reset. The L2 port that the block talks to must be
 reset with ``rst_core_n`` and must drop the block's outstanding bursts, because the block
-forgets them. A ring reset alone drops a configuration copy that the core has not taken by
+forgets them. ``job_ready``, ``axi_arvalid``, ``axi_rready`` and ``tri_valid`` fall
+asynchronously as ``rst_core_n`` falls, so the job source and triangle setup should be in
+reset with ``rst_core_n`` too, or else ignore these four signals while it is low. A ring
+reset alone drops a configuration copy that the core has not taken by
 its second ``clk_core`` edge, and the core keeps its configuration. The Interface chapter,
 Clocks and resets, gives every outcome.
 
