@@ -42,19 +42,22 @@ hold in both modes.
 
 Each domain has a reset synchronizer, kept out of the scan chains, whose output drives a
 synchronous reset into the domain's control registers. The core synchronizer asserts
-asynchronously and releases after two ``clk_core`` edges. Four registers that drive
-handshake outputs take its output as an asynchronous reset instead: ``job_ready`` in the job
-intake, ``axi_arvalid`` and ``axi_rready`` in fetch, and ``tri_valid`` in primitive
-assembly. Under a synchronous reset they would keep their values through the first
-``clk_core`` edge after ``rst_core_n`` falls, and a transfer could be made at that edge into
-logic that is already in reset. The ring synchronizer asserts and releases after two
-``clk_ring`` edges. The ring slot register selects between the incoming slot and a response
-under this reset, and an asynchronous assertion could reach its 48 bits at different times.
-In ``test_mode`` each synchronizer output is replaced by its port. Each domain also
-synchronizes the other's reset (asynchronous assertion, two-stage release) and passes it
-through two more stages of its own clock before its logic acts on it, so that its side of
-each crossing can hold its state while the other side is in reset. Datapath registers have
-no reset and are qualified by valid bits.
+asynchronously and releases after two ``clk_core`` edges. The ring synchronizer asserts and
+releases after two ``clk_ring`` edges. The ring slot register selects between the incoming
+slot and a response under this reset, and an asynchronous assertion could reach its 48 bits
+at different times. In ``test_mode`` each synchronizer output is replaced by its port.
+
+Four registers that drive handshake outputs take the core synchronizer's second stage as an
+asynchronous clear instead: ``job_ready`` in the job intake, ``axi_arvalid`` and
+``axi_rready`` in fetch, and ``tri_valid`` in primitive assembly. Under a synchronous reset
+they would keep their values through the first ``clk_core`` edge after ``rst_core_n`` falls,
+and a transfer could be made at that edge into logic that is already in reset. The clear is
+not replaced in ``test_mode``, so that no path runs from the port to these registers.
+
+Each domain also synchronizes the other's reset (asynchronous assertion, two-stage release)
+and passes it through two more stages of its own clock before its logic acts on it, so that
+its side of each crossing can hold its state while the other side is in reset. Datapath
+registers have no reset and are qualified by valid bits.
 
 Units
 -----

@@ -47,6 +47,7 @@ module blm
 
   // resets
   logic rst_core;
+  logic clear_core;
   logic rst_ring;
   logic core_reset_seen_by_ring;
   logic ring_reset_seen_by_core;
@@ -55,7 +56,8 @@ module blm
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
-    .rst       (rst_core)
+    .rst       (rst_core),
+    .clear     (clear_core)
   );
 
   blm_reset_sync_ring u_reset_ring (
@@ -69,14 +71,16 @@ module blm
     .clk       (clk_ring),
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
-    .rst       (core_reset_seen_by_ring)
+    .rst       (core_reset_seen_by_ring),
+    .clear     ()
   );
 
   blm_reset_sync u_reset_ring_in_core (
     .clk       (clk_core),
     .rst_n_in  (rst_ring_n),
     .test_mode (test_mode),
-    .rst       (ring_reset_seen_by_core)
+    .rst       (ring_reset_seen_by_core),
+    .clear     ()
   );
 
   // clock gates
@@ -186,6 +190,7 @@ module blm
   blm_job_intake u_intake (
     .clk            (clk_core),
     .rst            (rst_core),
+    .clear          (clear_core),
     .test_enable    (scan_en),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
@@ -226,6 +231,7 @@ module blm
   blm_fetch u_fetch (
     .clk                (clk_gated[GATE_FETCH]),
     .rst                (rst_core),
+    .clear              (clear_core),
     .vertex_base        (config_core.vertex_base),
     .list_req_valid     (list_req_valid),
     .list_req_block     (list_req_block),
@@ -412,6 +418,7 @@ module blm
     .clk             (clk_gated[GATE_VERTEX]),
     .clk_free        (clk_core),
     .rst             (rst_core),
+    .clear           (clear_core),
     .test_enable     (scan_en),
     .gates_force_open (gates_force_open),
     .in_valid        (assembled_valid),

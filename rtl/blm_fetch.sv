@@ -3,6 +3,7 @@ module blm_fetch
 (
   input  logic clk,
   input  logic rst,
+  input  logic clear,
   input  logic [29:0] vertex_base,
   input  logic [LEVELS-1:0] list_req_valid,
   input  logic [LEVELS-1:0][31:0] list_req_block,
@@ -190,8 +191,8 @@ module blm_fetch
 
   // the handshake outputs clear as the reset asserts, so that no transfer completes at the
   // first edge of a reset
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge clear) begin
+    if (clear) begin
       axi_arvalid <= 1'b0;
     end else if (ar_take) begin
       axi_arvalid <= skid_valid || fill_req_grant || (list_req_grant != '0);
@@ -223,8 +224,8 @@ module blm_fetch
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge clear) begin
+    if (clear) begin
       axi_rready <= 1'b0;
     end else begin
       axi_rready <= &landing_room;

@@ -3,6 +3,7 @@ module blm_job_intake
 (
   input  logic clk,
   input  logic rst,
+  input  logic clear,
   input  logic test_enable,
   input  logic job_valid,
   output logic job_ready,
@@ -68,8 +69,8 @@ module blm_job_intake
 
   // the port's handshake output clears as the reset asserts, so that no job is taken at the
   // first edge of a reset
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge clear) begin
+    if (clear) begin
       job_ready <= 1'b0;
     end else begin
       job_ready <= (skid_count_next != 2'd2);

@@ -4,6 +4,7 @@ module blm_primitive_assembly
   input  logic clk,
   input  logic clk_free,
   input  logic rst,
+  input  logic clear,
   input  logic test_enable,
   input  logic gates_force_open,
   input  logic in_valid,
@@ -126,8 +127,8 @@ module blm_primitive_assembly
   // head register; the source is chosen from registers alone, so tri_ready only enables it
   // tri_valid clears as the reset asserts, so that no primitive leaves at the first edge of a
   // reset
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge clear) begin
+    if (clear) begin
       tri_valid <= 1'b0;
     end else if (head_free) begin
       tri_valid <= stored != '0 || bus_valid;

@@ -2,7 +2,8 @@ module blm_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic clear
 );
 
   logic stage1_n;
@@ -21,5 +22,9 @@ module blm_reset_sync (
 
   // the port drives the reset directly in test mode
   assign rst = test_mode ? !rst_n_in : !stage2_n;
+
+  // asynchronous clear, without the test-mode bypass, so that no path runs from the port to
+  // the registers that it clears
+  assign clear = !stage2_n;
 
 endmodule
