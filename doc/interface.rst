@@ -124,6 +124,7 @@ synchronizer, and let every core pipeline clear. A shorter reset is not supporte
 
 From the fall of ``rst_core_n`` until the third rising ``clk_core`` edge after it rises,
 ``job_ready``, ``axi_arvalid``, ``axi_rready`` and ``tri_valid`` are low.
+
 A core reset alone has these results:
 
 * Every job in the block and every transfer in flight is dropped. The AXI port is reset
