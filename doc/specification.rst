@@ -345,7 +345,7 @@ conditions, so an edge without a load leaves them unchanged.
    * - Job intake
      - one skid entry (127 bits)
      - 2
-     - ``job_ready`` will be 1, and the entry is the next write slot
+     - the skid buffer will have room, and the entry is the next write slot
    * - Job intake
      - one tile FIFO entry (14 bits)
      - 8

@@ -264,7 +264,7 @@ unless all thirteen are caught. It is a step of ``make signoff``.
    * - ``status_request_ignored``
      - the status gate ignores the request and is held open
    * - ``skid_ready_ignored``
-     - the skid enables ignore whether ``job_ready`` will be 1
+     - the skid enables ignore whether the skid buffer will have room
    * - ``start_always_open``
      - the start block gate held open
    * - ``config_admit_inverted``

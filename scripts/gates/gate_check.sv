@@ -14,6 +14,7 @@ module gate_check;
   logic forced;
   logic [LEVELS-1:0] beat_ahead;
   logic store_ahead;
+  logic head_loaded;
   logic [LEVELS-1:0][LANDING_BEATS-1:0] landing_open;
   logic [LEVELS-1:0][1:0] landing_write;
   logic [STORE_DEPTH-1:0] store_open;
@@ -41,6 +42,16 @@ module gate_check;
     end
     store_ahead <= bench.dut.u_assembly.in_valid;
     if (bench.dut.rst_core) started <= 1'b1;
+  end
+
+  // tri_valid as loaded at each edge; the register clears as soon as the core reset asserts,
+  // which an enable set in the cycle before cannot see
+  always @(posedge bench.dut.u_assembly.clk) begin
+    if (bench.dut.u_assembly.rst) begin
+      head_loaded <= 1'b0;
+    end else if (bench.dut.u_assembly.head_free) begin
+      head_loaded <= bench.dut.u_assembly.stored != '0 || bench.dut.u_assembly.bus_valid;
+    end
   end
 
   // enable registers as they were loaded at that edge
@@ -85,7 +96,7 @@ module gate_check;
       end
       for (int entry = 0; entry < STORE_DEPTH; entry++) begin
         compare($sformatf("store gate %0d", entry), store_open[entry],
-                forced || (store_ahead && (bench.dut.tri_valid || bench.dut.u_assembly.stored != '0)
+                forced || (store_ahead && (head_loaded || bench.dut.u_assembly.stored != '0)
                            && bench.dut.u_assembly.write_pointer == 2'(entry)));
       end
       compare("configuration gate", config_open, forced);
@@ -93,7 +104,7 @@ module gate_check;
       compare("status gate", status_open, forced || !bench.dut.u_control.status_req);
       for (int entry = 0; entry < 2; entry++) begin
         compare($sformatf("skid gate %0d", entry), skid_open[entry],
-                forced || (bench.dut.job_ready && bench.dut.u_intake.skid_write == 1'(entry)));
+                forced || (bench.dut.u_intake.skid_count != 2'd2 && bench.dut.u_intake.skid_write == 1'(entry)));
       end
       compare("start gate", start_open, forced || bench.dut.u_intake.skid_count != 2'd0);
       for (int entry = 0; entry < TILE_FIFO_DEPTH; entry++) begin
