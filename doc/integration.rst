@@ -5,9 +5,9 @@ The bin list merger is delivered as a hardened block, placed once in each of the
 shader cores. ``make views`` builds the hand-off set from the signed-off layout into
 ``build/views``: the GDS, the LEF abstract, a Liberty timing view for each of the SS, TT and
 FF corners, the routed netlist, the SPEF of each corner and the SDC of each mode. None of
-them is committed. The views are written at 1.000 ns. Figures below come from run r30 (release
-1.5, commit 6765d03) unless another run is named; run r34 (release 1.6) gave the same. The
-32-tag derivative has a section of its own.
+them is committed. The views are written at 1.000 ns. Figures below come from run r51 (release
+1.7, commit a643225) unless another run is named. The 32-tag derivative has a section of its
+own.
 
 Outline
 -------
@@ -71,38 +71,39 @@ The chip's tree must balance its own registers against the block's insertion del
    * - ``clk_core``
      - SS
      - 14,691
-     - 261.5 to 309.6
-     - 282.4
-     - 201.7 to 293.3
+     - 264.5 to 314.2
+     - 286.2
+     - 214.8 to 306.7
    * - ``clk_core``
      - FF
      - 14,691
-     - 162.0 to 205.1
-     - 179.6
-     - 130.7 to 199.3
+     - 160.0 to 201.8
+     - 177.1
+     - 136.3 to 198.5
    * - ``clk_ring``
      - SS
      - 905
-     - 108.1 to 114.7
-     - 110.8
-     - 80.1 to 93.6
+     - 114.4 to 120.0
+     - 117.0
+     - 88.3 to 99.2
    * - ``clk_ring``
      - FF
      - 905
-     - 62.1 to 68.8
-     - 65.1
-     - 49.6 to 59.6
+     - 66.0 to 71.1
+     - 68.7
+     - 54.0 to 61.9
 
 The register figures are the flow's own report of the finished block (message FLW-0961), and
 the ``clk_core`` count includes the 192 spare flip-flops. The sign-off command's mean clock
-arrival at the port registers of ``clk_core`` is 285.2 ps at SS and 182.0 ps at FF: it reads
-2.4 to 2.8 ps later than the flow on this layout, so its FF figure lies 6.1 ps over the
-published one below.
+arrival at the port registers of ``clk_core`` is 288.9 ps at SS and 179.6 ps at FF. It reads
+2.5 to 2.7 ps later than the flow on this layout, so it lies 3.8 ps (SS) and 3.7 ps (FF) over
+the published figures below.
 
 A chip balances its tree to the published mean insertion of ``clk_core`` below, which
 releases 1.1 to 1.3 took from the same report (run r12). The mean of a later release must
 stay within 5 ps of it at each corner. Release 1.4's means lay within 1.1 ps, release 1.5's
-within 3.7 ps (the flow's figures above, ``make check-insertion``).
+within 3.7 ps and release 1.7's within 1.2 ps (the flow's figures above, ``make
+check-insertion``).
 
 .. list-table:: Published mean insertion delay at the registers
    :header-rows: 1
@@ -114,22 +115,23 @@ within 3.7 ps (the flow's figures above, ``make check-insertion``).
      - 285.1
      - 175.9
 
-Sign-off's port skew is 28.3 ps, and its ``clocks`` check finds the
-registers on port paths inside its window around the mean at both grades. The spread of insertion at SS grew from 40 to 55 ps with the entry clock gates
-of release 1.4 and is 48.1 ps in release 1.5, whose tree has 629 buffers (775 in 1.4).
-The timing view's clock-tree paths are given at its first input slew; their minimum
-includes the SRAM clock pins, which were clocked 21 to 68 ps ahead (at SS, run r22) of the registers that
-drive them. ``clk_core`` runs at 1,000 MHz (1,000 ps) or 850 MHz (1,176 ps) by speed grade, and ``clk_ring`` at 100 MHz,
-asynchronous to it. In scan shift both ports take the same 100 MHz shift clock.
+Sign-off's port skew is 28.6 ps, and its ``clocks`` check finds the registers on port paths
+inside its window around the mean at both grades. The spread of insertion at SS is 49.7 ps.
+The tree of ``clk_core`` has 592 buffers and that of ``clk_ring`` 50. The timing view's
+clock-tree paths are given at its first input slew; their minimum includes the SRAM clock
+pins, which were clocked 21 to 68 ps ahead (at SS, run r22) of the registers that drive them.
+``clk_core`` runs at 1,000 MHz (1,000 ps) or 850 MHz (1,176 ps) by speed grade, and
+``clk_ring`` at 100 MHz, asynchronous to it. In scan shift both ports take the same 100 MHz
+shift clock.
 
 Speed grades
 ------------
 
-Release 1.5 signs off one layout at two grades. The flow closes ``clk_core`` at 1.000 ns
+The block is signed off as one layout at two grades. The flow closes ``clk_core`` at 1.000 ns
 (``signoff/blm_1000.toml``, ``designs/blm_1000.json``) and ``signoff/blm.toml`` judges the
 same build at 1.176 ns. The port budgets, the uncertainty, the ring clock and the shift clock
-are the same at both grades. The hand-off views are written at 1.000 ns. Figures from run r30
-(6765d03), signed off at both grades:
+are the same at both grades. The hand-off views are written at 1.000 ns. Figures from run r51
+(a643225), signed off at both grades:
 
 .. list-table::
    :header-rows: 1
@@ -138,25 +140,25 @@ are the same at both grades. The hand-off views are written at 1.000 ns. Figures
      - 1,000 MHz
      - 850 MHz
    * - Setup at SS, TT, FF (functional mode)
-     - +73.6, +185.5, +244.5 ps
-     - +249.6, +361.5, +420.5 ps
+     - +75.4, +185.0, +238.3 ps
+     - +251.4, +361.0, +414.3 ps
    * - Hold at SS, TT, FF
-     - +39.3, +22.6, +8.8 ps
+     - +35.8, +23.3, +8.2 ps
      - the same
    * - Setup in shift at SS, TT, FF
-     - +5.507, +5.986, +6.249 ns
+     - +5.962, +6.285, +6.462 ns
      - the same
    * - Standard-cell power, full load (sign-off, TT)
-     - 23.03 mW of 133.3 mW in all
-     - 19.62 mW of 113.6 mW in all
+     - 23.07 mW of 133.3 mW in all
+     - 19.66 mW of 113.7 mW in all
    * - Idle share of standard-cell power (``check-idle-power``)
-     - 9.93%
-     - 10.11%
+     - 10.19%
+     - 10.37%
    * - Static IR drop, VDD and VSS
      - 2.12% and 1.96%
      - 1.81% and 1.67%
    * - Mean insertion of ``clk_core`` at SS and FF (flow)
-     - 282.4 and 179.6 ps
+     - 286.2 and 177.1 ps
      - the same
 
 The IR drop at 1,000 MHz uses the SRAMs' stated power scaled to the clock (1.77 and 3.53 mW).
@@ -196,10 +198,10 @@ straps lie under the bumps. The chip must feed the block from bumps at the posit
 ``flow/floorplan.py`` derives: a checkerboard of 16 um pads at 25 um pitch, starting at
 (19.664, 8.620) um from the die's lower left corner, 36 bumps of each rail, each rail's own
 bumps 50 um apart along a row or column. Each bump feeds the M9 straps of its own net under
-its pad. With these feed points the static drop is 1.81% of the 0.7 V supply (12.7 mV) on the
-worse rail at 850 MHz and 2.12% (14.8 mV) at 1,000 MHz (run r30, sign-off ``ir``; 1.81% in r08 and
-r22 as well); this is the block's own share, and the chip's drop
-from the package to the bumps comes on top of it.
+its pad. With these feed points the static drop on the worse rail (``VDD``) is 1.81% of the
+0.7 V supply (12.6 mV) at 850 MHz and 2.12% (14.8 mV) at 1,000 MHz (run r51, sign-off ``ir``).
+Runs r08 and r22 read 1.81% at 850 MHz as well. This is the block's own share, and the chip's
+drop from the package to the bumps comes on top of it.
 
 .. list-table::
    :header-rows: 1
@@ -209,23 +211,23 @@ from the package to the bumps comes on top of it.
      - SRAMs (mW, estimate)
      - Source
    * - Full load, workload run
-     - 19.62
+     - 19.66
      - 94.0
-     - sign-off ``power``, 113.6 mW in all
+     - sign-off ``power``, 113.7 mW in all
    * - Full load, workload run
-     - 19.96
+     - 20.00
      - 57.0
      - ``make check-idle-power GRADE=850``
    * - Idle, clocks running, no tile job
-     - 2.02
+     - 2.07
      - 2.06
      - ``make check-idle-power GRADE=850``
 
 The two full-load rows time the same window of the workload run; they differ in the SRAMs
 because the sign-off command and the project's check read the SRAM view's power
 differently, and the standard cells differ by 1.7%. The table is at 850 MHz; the Speed
-grades section gives 1,000 MHz. Idle standard-cell power is 10.11% of full load against
-the 15% target (9.93% at 1,000 MHz). Release 1.4 took 20.14 mW at full load and 10.37% in
+grades section gives 1,000 MHz. Idle standard-cell power is 10.37% of full load against
+the 15% target (10.19% at 1,000 MHz). Release 1.4 took 20.14 mW at full load and 10.37% in
 idle (run r22). The SRAM figures come from the kit's views,
 whose power is stated rather than modelled, and are estimates. Release 1.0 took 28.3 mW of
 standard-cell power at full load and 2.71 mW in idle (run r08). Release 1.3 took 29.14 mW at
@@ -551,7 +553,7 @@ Software that must serve both interface revisions reads ``ID`` before it relies 
 32-tag derivative). Its ports, interfaces, budgets, clocks, resets, scan and power grid are
 those of ``blm`` above, and a chip takes it as a new block with a LEF of its own.
 ``make views DESIGN=blm_t32`` writes its hand-off set into ``build/t32/views``, at 1.000 ns.
-Figures from run r39 (release 1.6, commit f5bc31d).
+Figures from run r52 (release 1.7, commit a643225).
 
 The die is 241.920 x 194.400 um (47,029 um\ :sup:`2`), with the core 2.16 um inside each edge
 (237.600 x 190.080 um, 88 rows). The pins keep ``blm``'s edges, layers, order and places along
@@ -567,20 +569,20 @@ keep the pitch and pad of ``blm`` on the larger die: 40 bumps of each rail, star
      - 1,000 MHz
      - 850 MHz
    * - Setup at SS, TT, FF (functional mode)
-     - +78.4, +189.4, +241.7 ps
-     - +239.2, +365.4, +417.7 ps
+     - +50.3, +166.5, +224.5 ps
+     - +226.3, +342.5, +400.5 ps
    * - Hold at SS, TT, FF
-     - +16.9, +8.1, +5.3 ps
+     - +27.5, +14.9, +9.6 ps
      - the same
    * - Setup in shift at SS, TT, FF
-     - +5.898, +6.254, +6.448 ns
+     - +5.844, +6.218, +6.428 ns
      - the same
    * - Standard-cell power, full load (sign-off, TT)
-     - 23.81 mW of 134.1 mW in all
-     - 20.28 mW of 114.3 mW in all
+     - 23.76 mW of 134.0 mW in all
+     - 20.24 mW of 114.3 mW in all
    * - Idle share of standard-cell power (``check-idle-power``)
-     - 9.50%
-     - 9.67%
+     - 9.78%
+     - 9.95%
    * - Static IR drop, worse rail
      - 1.99%
      - 1.70%
@@ -597,65 +599,60 @@ so that one clock plan of the chip serves both blocks. Two populations are measu
      - FF (ps)
    * - Flow (FLW-0961), held within 5 ps by ``make check-insertion``
      - all 15,114 registers of ``clk_core``, spare flip-flops included
-     - 285.6 (267.4 to 312.4)
-     - 173.0 (160.3 to 193.6)
+     - 285.2 (268.4 to 302.0)
+     - 177.8 (166.3 to 190.1)
    * - Sign-off ``clocks``, mean clock arrival
      - the registers on port paths
-     - 288.7
-     - 175.4
+     - 286.8
+     - 179.4
 
-The trunk takes the flavours SL/R/L on its three levels (1, 1 and 3 buffers). The skew of
-``clk_core`` is 48.0 ps at SS (sign-off), the port skew 29.8 ps, and the clock slew at a
-register at most 42.4 ps. ``clk_ring`` reaches its 905 registers at 119.0 ps at SS and 69.5 ps at
-FF (flow).
+The trunk takes the flavours R/SL on its two levels of one buffer each, which puts the flow's
+means within 1.9 ps of the published figures. The skew of ``clk_core`` is 32.4 ps at SS
+(sign-off), the port skew 15.6 ps, and the clock slew at a register at most 42.9 ps.
+``clk_ring`` reaches its 905 registers at 114.5 ps at SS and 66.8 ps at FF (flow).
 
 Known limits and open items
 ---------------------------
 
-Release 1.6 passed sign-off for ``blm_t32`` at both grades and every project step in run
-r39, and for ``blm`` in run r40 with release 1.5's figures (run r30). The items below are known
-and not closed by a check. The open items can still be closed by later work on the block,
-and the known limits are properties of its models, views and checks that a chip must allow
-for.
+Release 1.7 passed sign-off at both grades and every project step, for ``blm`` in run r51
+and for ``blm_t32`` in run r52. The items below are known and not closed by a check. The open
+items can still be closed by later work on the block, and the known limits are properties of
+its models, views and checks that a chip must allow for.
 
 Open items
 ~~~~~~~~~~
 
-Release 1.5's first clean run (f6183fb, run r27) left the starting utilization (52.7%, from
-the netlist synthesized at 1.000 ns at medium effort) and the layer RC table's M6 capacitance
-(+8.0%) open. Synthesis at high effort and a table refitted on r27's block closed both in
-run r30 (52.5%; every layer within 4.7%). What stays weak in release 1.5:
+The starting utilization of ``blm`` is 52.3% against the floorplan's 52%, and every layer of
+the layer RC table lies within 2.9% of extraction. What stays weak in ``blm``:
 
-* Sign-off's mean clock arrival of ``clk_core`` at the port registers at FF is 182.0 ps,
-  6.1 ps over the published 175.9 ps, where the flow's mean over all registers, which the
-  project step holds, is 179.6 ps (see Clocks). The threshold trim of the trunk cannot
-  bring both corners of this tree within 3 ps, and the offset between sign-off and the flow
-  is not modelled.
-* Hold at FF is +8.8 ps (a scan input of the configuration copy), the lowest of the
-  releases (1.4: +12.9 ps).
-* Against run r27 the hold buffers grew from 2.64 to 3.38% of the cell area and the SLVT
-  share from 1.03 to 1.96%, on the netlist of high effort; both are far inside their limits
-  and were not traced path by path. The skew at SS is 49.0 ps (r27: 34.7 ps).
-* The M2 and M3 capacitance of the layer table lie 4.7% from extraction on r30's block, 0.3%
-  inside the limit; ``rc-check`` on each later layout decides.
+* The largest arrival difference under the layer RC table is -4.70% (``tri_data[0]``), 0.3%
+  inside the limit of 5% and the nearest of these items to its limit. ``rc-check`` on each
+  later layout decides.
+* Sign-off's mean clock arrival of ``clk_core`` at the port registers lies 3.8 ps over the
+  published figure at SS and 3.7 ps at FF, where the flow's mean over all registers, which
+  the project step holds, lies within 1.2 ps (see Clocks). The offset between sign-off and
+  the flow is not modelled.
+* Hold at FF is +8.2 ps, on the scan input ``SI`` of
+  ``g_level[7].u_decoder.g_landing[0].data[57]`` from ``u_merge.g_middle[1].u_node.slot[0][32]``.
+  The path was not traced.
 
-Closed in the derivative ``blm_t32``: the first cut of release 1.6 (41e2683, run r33) failed
-``rc-check`` on one of the 200 worst arrivals, ``tri_data[429]``, 7.45% later under extraction
-than under the global-route estimate, because its x1 head register drove a net that the router
-laid mostly on M7. The global-route stage now gives such registers (output net reaching more
-than 20 um toward an output port) a BUFx4 beside them, in the derivative only; in run r39 49
-registers took one, and the largest arrival differs by 3.71%, every layer by at most 3.8%.
+The global-route stage of the derivative ``blm_t32`` gives every register whose output net
+reaches more than 20 um toward an output port a BUFx4 beside it. Without it, an x1 head
+register drove a net that the router laid mostly on M7, and ``tri_data[429]`` read 7.45% later
+under extraction than under the global-route estimate (run r33). In run r52 30 registers took
+one, the largest arrival differs by -3.13% (``tri_data[257]``) and every layer by at most
+1.8%.
 
-What is weak in the derivative ``blm_t32`` (run r39):
+What is weak in the derivative ``blm_t32``:
 
-* Hold at FF is +5.3 ps and at TT +8.1 ps, on the tile-job input ``job_data[9]`` to the skid
-  register ``u_intake.g_skid[1].held[9]``; the lowest margins of the releases. Sign-off times
-  the input from the clock pin of one port register (162.0 ps at FF), and the skid register,
-  behind its entry clock gate, is clocked 22.6 ps later, which takes most of the 37 ps data
-  path: the margin is set by the gated branch's lateness, not by the data path.
-* Sign-off's mean clock arrival at the port registers is 288.7 ps at SS, 3.6 ps over the
-  published 285.1 ps, and 175.4 ps at FF; the flow's mean over all registers, which the
-  project step holds, is 285.6 and 173.0 ps.
+* Hold at FF is +9.6 ps and at TT +14.9 ps, on the tile-job input ``job_data[4]`` to the skid
+  register ``u_intake.g_skid[1].held[4]``. Sign-off times the input from the clock pin of one
+  port register (165.3 ps at FF), and the skid register, behind its entry clock gate, is
+  clocked 22.4 ps later, which takes more than half of the 41.3 ps data path. The margin is set
+  by the gated branch's lateness, not by the data path.
+* Sign-off's mean clock arrival at the port registers is 286.8 ps at SS and 179.4 ps at FF,
+  1.7 and 3.5 ps over the published figures. The flow's mean over all registers, which the
+  project step holds, is 285.2 and 177.8 ps.
 * Its scan end flops need 150 ps of slack where ``blm``'s need 250 ps, because at 250 ps
   chains 23 to 29 ended up to 184 um from their pins. Why the registers near those pins keep
   less slack at 32 tags was not traced.
@@ -675,8 +672,8 @@ value at full load and are not gated. The tag allocation cannot be predicted a c
 and the fill register was not taken up.
 
 With the branches of the entry gates, the skew of ``clk_core`` at SS grew from 39.9 to
-55.0 ps and the hold buffers from 2.37 to 4.24% of the cell area in release 1.4 (49.0 ps and
-3.38% in release 1.5). Both are inside their limits and were not reduced.
+55.0 ps and the hold buffers from 2.37 to 4.24% of the cell area in release 1.4 (49.8 ps and
+3.85% in release 1.7). Both are inside their limits and were not reduced.
 
 The mean insertion delay rests on the tree setting of 60 sinks a leaf cluster, which the
 twelve trials of release 1.4 found, and on the trim of release 1.5: the routed block's clock
@@ -707,10 +704,9 @@ and is an estimate, and so is their share of the power.
 
 The layer RC table prices every wire of a layer alike. Lone wires in channels and over
 macros therefore read high under the estimate (runs r07, r12, r16), and a weak cell on a
-long net reads late (run r20). The largest arrival difference is +4.27% in release 1.5
-(run r30) and was +3.80% in release 1.4,
-against the limit of 5%, after the output paths were sized to 60 ps of slew. Without that
-sizing, r20 read +8.69%.
+long net reads late (run r20). With the output paths sized to 60 ps of slew, the largest
+arrival difference lies inside the limit of 5% (see Open items). Without that sizing, r20
+read +8.69%.
 
 A spare flip-flop that an ECO uses is on no scan chain, so its logic drops out of the scan
 coverage unless the ECO adds it to a chain in metal (see Spare cells). The project has no
