@@ -463,7 +463,10 @@ about grid vias at the ends of the rows (excerpts in ``tools/logs``).
 
 ``make signoff`` builds the layout once at 1,000 MHz, signs it off for ``blm_1000`` and then
 for ``blm``, the second beside the project's checks, and ends with the power tables of both
-grades. That of release 1.6 for ``DESIGN=blm_t32`` (run r39, 140 minutes) and for ``blm`` (run r40,
+grades. That of release 1.7 for ``blm`` (run r51, 74 minutes) and for ``DESIGN=blm_t32`` (run
+r52, 73 minutes, side by side) each end with ``signoff: 0 of 15 steps failed``; the first
+runs of 1.7's RTL, r49 and r50, ended with ``signoff: 1 of 15 steps failed`` (the gate check's
+own core and both-reset sweeps). That of release 1.6 for ``DESIGN=blm_t32`` (run r39, 140 minutes) and for ``blm`` (run r40,
 137 minutes, side by side) each end with ``signoff: 0 of 14 steps failed``; the first cut of
 1.6, r33, ended with ``signoff: 1 of 14 steps failed`` (layer RC arrivals). That of release 1.5 (run r30, 124 minutes) ends with ``signoff: 0 of 14 steps
 failed`` and SIGNOFF PASS at both grades; its first run, r27, ended with ``signoff: 3 of 14

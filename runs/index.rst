@@ -570,3 +570,57 @@ the paths, the diagnosis and what followed.
      - 0
      - as r39 and r40
      - as r39 and r40
+   * - r45 ``blm``, r46 ``blm_t32``, clean ``make signoff --record`` (record r49)
+     - 3712367
+     - GDS; sign-off at 1,000 MHz passed every check but ``crossings`` (1,764 unlisted crossings
+       from ``rst_core_n``); stopped before the 850 MHz sign-off
+     - +67.8 and +68.8 (flow, finished block)
+     - 0
+     - +4.8 and +9.4 (flow)
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - t27 trial of ``blm`` (record r49)
+     - c2fd4ca
+     - finished block at four threads; sign-off ``crossings`` (7 of 7) and ``structure`` passed
+     - +65.5 (flow)
+     - 0
+     - +8.8 (flow)
+     - 0
+     - 0 (router)
+     - 56,990 synthesized
+     - not read
+   * - r49 ``blm``, r50 ``blm_t32``, clean ``make signoff --record`` (record r49)
+     - c2fd4ca
+     - SIGNOFF PASS at 1,000 MHz (28) and 850 MHz (28) for both; 1 of 15 project steps failed
+       in each (``gate-mutants``: the gate check's own runs of the core and both-reset sweeps)
+     - +75.4 and +50.3 at 1,000 MHz, +251.4 and +226.3 at 850 MHz (sign-off)
+     - 0
+     - +8.2 and +9.6 at FF
+     - 0
+     - 0
+     - 56,990 and 60,652 synthesized
+     - 10,902 and 11,275
+   * - r51 release 1.7, ``blm``, clean ``make signoff``
+     - a643225
+     - SIGNOFF PASS at 1,000 MHz (29, record included) and 850 MHz (29); 0 of 15 project steps
+       failed; every figure equal to r49's
+     - +75.4 and +251.4 (sign-off)
+     - 0
+     - +8.2 at FF
+     - 0
+     - 0
+     - 56,990 synthesized
+     - 10,902
+   * - r52 release 1.7, ``blm_t32``, clean ``make signoff``
+     - a643225
+     - SIGNOFF PASS at 1,000 MHz (29, record included) and 850 MHz (29); 0 of 15 project steps
+       failed; every figure equal to r50's
+     - +50.3 and +226.3 (sign-off)
+     - 0
+     - +9.6 at FF
+     - 0
+     - 0
+     - 60,652 synthesized
+     - 11,275
