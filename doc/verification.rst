@@ -479,7 +479,8 @@ The release run is ``signoff run signoff/NAME.toml --release`` for each grade, w
 ``--out`` folder of its own, on the build of the signed-off run and from a commit that carries that run's figures in
 ``runs/signoff.csv``. Run r23 was made that way on r22's build, from 6059179, and runs r31
 and r32 on r30's build, from 2667928; for release 1.6, runs r41 to r44 on r39's and r40's
-builds, from d96509e.
+builds, from d96509e; for release 1.7, runs r53 to r56 on r52's and r51's builds, from
+a643225.
 
 To rebuild an earlier release, clone the repository, check out the release's commit, point
 ``build`` at an empty folder and run ``make signoff THREADS=8``. At release 1.3's commit

@@ -624,3 +624,14 @@ the paths, the diagnosis and what followed.
      - 0
      - 60,652 synthesized
      - 11,275
+   * - r53 to r56 release runs of 1.7
+     - a643225
+     - sign-off ``--release`` of ``blm_t32_1000`` (r53), ``blm_t32`` (r54) on r52's build and
+       ``blm_1000`` (r55), ``blm`` (r56) on r51's build: PASS (29 each, record 24 of 24)
+     - as r51 and r52
+     - 0
+     - +8.2 and +9.6 at FF
+     - 0
+     - 0
+     - as r51 and r52
+     - as r51 and r52

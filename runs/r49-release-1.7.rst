@@ -209,6 +209,23 @@ to 483 flops in ``blm`` and 447 to 497 in ``blm_t32``, longest piece 18.3 and 18
 ``check-floorplan-final`` (starting utilization 52.3% and 52.0%), ``check-abstract`` (each
 LEF equal to its base), ``report-paths``, ``rc-fit`` and both power tables.
 
+Release runs r53 to r56
+-----------------------
+
+``signoff run CONFIG --release -j 5``, each in a folder of its own, with an empty HOME. r53
+(``blm_t32_1000``) and r54 (``blm_t32``) ran on r52's build, r55 (``blm_1000``) and r56
+(``blm``) on r51's build, each in its clone at a643225, whose ``runs/signoff.csv`` holds the
+rows of r49 and r50 that r51 and r52 repeated. Two ran side by side at a time.
+
+::
+
+  r53: SIGNOFF PASS blm_t32_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (20:48 to 21:25)
+  r54: SIGNOFF PASS blm_t32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        (20:48 to 21:25)
+  r55: SIGNOFF PASS blm_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults       (21:37 to 22:13)
+  r56: SIGNOFF PASS blm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults            (21:37 to 22:13)
+
+The record check passed with 24 of 24 figures in each run.
+
 What failed or went unchecked
 -----------------------------
 
