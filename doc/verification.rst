@@ -401,8 +401,9 @@ layout (``make final``) and overwrites the committed picture.
        4fa80f1 with an empty HOME it ended "9 passed, 0 failed" after 665 s, and after 685 s on
        598b046 (.ci/run, release 1.5), both before the derivative's steps were added. With
        them (16 steps) it ended "16 passed, 0 failed" after 905 s on c45fb68 (release 1.6,
-       idle cores); the longest steps are ``ci-signoff`` (544 s) and the derivative's
-       early checks (358 s). The
+       idle cores). With the four-state check of each design (18 steps) it ended "18 passed,
+       0 failed" after 548 s on 9b46d21 (release 1.7, idle cores); the longest steps are
+       ``ci-signoff`` (351 s) and the early checks (202 and 196 s). The
        steps of the derivative are listed under 32-tag derivative. The two mutant
        sets (``revision2-mutants``, ``gate-mutants``) are steps of ``make signoff``.
    * - ``make check-tags``, ``make check-bench-copy``
