@@ -226,6 +226,13 @@ rows of r49 and r50 that r51 and r52 repeated. Two ran side by side at a time.
 
 The record check passed with 24 of 24 figures in each run.
 
+CI
+--
+
+.ci/run on a fresh clone of 9b46d21 (the records of these runs) with an empty HOME, on cores
+that ran nothing else, from 22:21 UTC: "18 passed, 0 failed" in 548 s. Its longest steps were
+``ci-signoff`` (351 s), ``early-ci`` (202 s) and ``early-ci-t32`` (196 s), side by side.
+
 What failed or went unchecked
 -----------------------------
 
